@@ -1,0 +1,88 @@
+Registers are 32 bits wide at word addresses. ``apb_pstrb`` applies to every writable
+field. An unmapped address reads as zero, ignores writes and completes without error.
+The configuration registers live in the APB domain, and the core works from its own
+copy of them, the configuration image, which is replaced as a whole after every
+configuration write and after every core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43444641
+   * - 0x004
+     - ``PARAMS``
+     - RO
+     - [7:0] score slices S
+   * - 0x010
+     - ``LOAD``
+     - WO
+     - [1:0] set. Starts a load of that candidate set from its base address.
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - [3:0] loaded, [4] load active, [5] load held, [6] core in reset,
+       [7] image transfer in flight, [8] encode busy
+   * - 0x018
+     - ``DECISION``
+     - RO
+     - [1:0] primary, [2] refresh, [5:4] target, [6] token error, [7] header error,
+       [31:16] frame number of the last decision
+   * - 0x01C
+     - ``ERRORS``
+     - RO, write clears
+     - [15:0] tokens in error (saturating), [16] AXI read error, [17] AXI write error,
+       [18] header error
+   * - 0x020
+     - ``IRQ_STATUS``
+     - W1C
+     - [0] decision, [1] load done, [2] save done, [3] error
+   * - 0x024
+     - ``IRQ_ENABLE``
+     - RW
+     - [3:0], ``apb_irq`` is the OR of enabled status bits
+   * - 0x030 + 4k
+     - ``SET_BASE[k]``
+     - RW
+     - Base address of candidate set k (k = 0 to 3), bits 4:0 read as zero
+   * - 0x040 + 4t
+     - ``MAP[t]``
+     - RW
+     - Context map entry t (t = 0 to 15): [9:0] base, [20:12] count, [28:24] nsyms
+   * - 0x080 + 8k
+     - ``TOTAL_LO[k]``
+     - RO
+     - Bits 31:0 of candidate k's total in the last sweep
+   * - 0x084 + 8k
+     - ``TOTAL_HI[k]``
+     - RO
+     - Bits 39:32 of that total
+   * - 0x0A0
+     - ``SWEEP_CYCLES``
+     - RO
+     - [15:0] cycles from the first product of the last sweep to its last, inclusive
+   * - 0x0A4
+     - ``SWEEP_LATENCY``
+     - RO
+     - [15:0] cycles from the first read of the last sweep to its first product
+   * - 0x0A8
+     - ``DECISION_CYCLES``
+     - RO
+     - [7:0] cycles from the last product of the last sweep to its decision
+
+Every register resets to zero except ``ID`` and ``PARAMS``. ``STATUS``, ``DECISION``, ``ERRORS``, the totals and
+the sweep counters are copies in the APB domain of the core's status, renewed by the crossing a few
+``pclk`` cycles after the core's status changes. ``IRQ_STATUS`` bits are set by events
+that the crossing carries.
+
+A write to ``SET_BASE`` or ``MAP`` completes when the APB copy is written. If an image
+transfer is in flight it waits (``apb_pready`` low) until the transfer ends, so that the
+image never changes while the core takes it. A write to ``LOAD`` needs the core: it
+waits until the core has taken the command, and while the core is in reset it completes
+with ``apb_pslverr`` and is dropped. Software writes the context map only while no frame
+is in intake or encode.
