@@ -151,13 +151,14 @@ symbol s of a row:
 The cost of the symbol is log2(32768 / diff) in units of 1/16 bit, formed from the
 position of the leading one and a 16-entry table:
 
-- ``m`` = bit position of the leading one of ``diff`` (0 to 15);
+- ``m`` = bit position of the leading one of ``diff`` (0 to 14);
 - ``f`` = the four bits of ``diff`` below the leading one, zero-filled where
   ``m < 4`` (``f = (diff << 4 >> m) & 15``);
-- ``cost = 16 * (15 - m) - T[f]`` for ``diff >= 1``, and ``cost = 255`` for
-  ``diff = 0``; for ``diff = 32768`` (m = 15, f = 0) the cost is 0;
-- ``T[f] = round(16 * log2(1 + f/16))`` = 0, 1, 3, 4, 6, 7, 8, 10, 11, 12, 13, 14, 15, 16,
-  17, 18 for f = 0 to 15.
+- ``cost = 16 * (15 - m) - T[f]`` for ``1 <= diff < 32768``, and ``cost = 255`` for
+  ``diff <= 0`` (a row whose boundaries do not fall, taken as a 17-bit signed
+  difference), and ``cost = 0`` for ``diff >= 32768``;
+- ``T[f] = round(16 * log2(1 + f/16))`` = 0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14,
+  15, 15 for f = 0 to 15.
 
 The score of candidate c over a frame is the sum, over all rows r and symbols s, of
 ``count(r, s) * cost_c(r, s)``, an unsigned 40-bit total. Counts are never negative, so

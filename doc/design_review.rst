@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in readings that
+each worked concrete cases through one kind of failure: ordinary operation, limits and
+mode changes, and budgets. A second reading of the plan added six cases. Each row gives
+the failing case, its severity, the fix taken into the specification, and the bench run,
+check or layout run that covers it. The run names are those of the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Coefficient tokens on rows 100 to 111 in rotation all land in one macro when
+       banks follow the high row bits, so each token needs a read and a write there
+       and intake falls to 0.5 tokens a cycle.
+     - Serious
+     - Bank = row mod 3, word = row div 3, half in macro h xor w[0], and a write-back
+       count cache in the histogram unit.
+     - Bench runs workload (``token_rate``) and stall
+   * - 2
+     - A tile that rotates over more rows than the row cache holds, all in one bank,
+       reads and writes back in the same bank pair and codes 0.5 symbols a cycle.
+     - Serious
+     - Rows interleaved over banks, victims from another bank, a write-back queue,
+       one primary read serving both lanes.
+     - Bench runs workload (``lane_rate``) and stall
+   * - 3
+     - Update tile 0 on lane 0 followed by tile 2 on lane 0 overwrites the lane store,
+       so tile 2's end context is saved.
+     - Serious
+     - The update tile adapts in the refresh target, untouched rows are copied from
+       the primary after the last tile, and saved rows get zero counters.
+     - Bench run refresh, saved context against the model
+   * - 4
+     - A key frame whose C1 scores lowest, a first frame with C1 to C3 never loaded,
+       or a load that ended in SLVERR could be chosen as the primary.
+     - Serious
+     - Candidate mask in the header, a loaded bit per set, no sweep before C0 is loaded.
+     - Bench run candidates
+   * - 5
+     - The first two frames after reset count on top of power-up data.
+     - Serious
+     - Both histogram sets are cleared after every core reset before ``tok_tready``
+       rises.
+     - Gate-level simulation from all ones and random starts, bench run core_reset
+   * - 6
+     - The last token of a frame lands on row 0 after the lanes finish, and its
+       write-back meets the sweep's first read and clear.
+     - Serious
+     - A sweep starts only when no cached or in-flight word of its set remains.
+     - Bench run framing
+   * - 7
+     - A core reset alone after a command repeats it, and an APB reset alone changes
+       the core's configuration depending on earlier writes.
+     - Serious
+     - Each reset synchronized into the other domain, handshakes return to idle on both
+       sides, PSLVERR for accesses that need a core in reset, the configuration image
+       replaced as a whole.
+     - Bench runs core_reset, apb_reset and both_resets
+   * - 8
+     - A one-tile frame has only lane 0 tokens, and unequal tiles leave half beats in
+       mid-frame, which tkeep on the last beat alone cannot express.
+     - Serious
+     - Per-lane tkeep halves on every beat, start and end bits in each token, per-lane
+       queues, no beat mixing frames.
+     - Bench run framing
+   * - 9
+     - Lane 0 ends tile 2 on row r and starts tile 4 on row r in the next cycle, and the
+       forward hands tile 4 the adapted row.
+     - Serious
+     - A start-of-tile token stops the forward, empties the cache and cancels
+       prefetches.
+     - Bench run framing
+   * - 10
+     - The register-to-register budget was taken as 860 ps, and the direct range loop
+       takes about 950 ps.
+     - Serious
+     - 760 ps budget, the loop restructured to one product and a correction, the lane
+       synthesized alone first.
+     - Lane trial synthesis, placed timing of the top
+   * - 11
+     - ``sweep_cycles`` included read latency and could not read 768 x 64 / S.
+     - Minor
+     - Counted from the first product to the last, latency reported apart.
+     - Bench run workload, goal ``sweep_slice_cycles``
+   * - 12
+     - Utilization over the whole core reads 59.5% for the planned outline, and a fixed
+       14 um channel leaves no margin.
+     - Minor
+     - Utilization defined over the core outside the keep-out, channel width follows
+       the outline.
+     - Floorplan check
+   * - 13
+     - The L1 channel stands over the keep-out, so the south clock trunk cannot reach it.
+     - Minor
+     - Its spine branches from the L0 channel over the tier-1 macros.
+     - Clock-tree report of insertion and port-register skew
+   * - 14
+     - The 3.5 mW estimate is added to the macro view's own 2.95 mW.
+     - Minor
+     - None: kept as a pessimistic figure, and stated in the grid note.
+     - Static IR run and the grid note
+   * - 15
+     - Gated registers missed the synchronous reset while their enable was low.
+     - Minor
+     - Every clock gate's enable includes the reset.
+     - Four-state simulation after reset
+   * - 16
+     - The update tile touches row 10, and a later tile on the same lane clears the
+       valid bits that were the only record of it, so the refresh copy overwrites row 10
+       with the primary's row.
+     - Serious
+     - A separate 768-bit touched map for the refresh target, cleared at the start of
+       the encode and kept until the copy ends.
+     - Bench run refresh
+   * - 17
+     - Frame N+1's mask is sent before frame N's decision names the slot it overwrites,
+       so N+1 can start from a context that the decoder does not hold.
+     - Serious
+     - The header names the refresh target, the target is never the primary, and a
+       refresh that is allowed but cancelled marks the target as not loaded.
+     - Bench run candidates
+   * - 18
+     - A load of C2 during the sweep overtakes the sweep's reads, so the total mixes two
+       contexts, and a load into the primary during encode changes unread rows.
+     - Serious
+     - Loads are held from sweep start to decision, and loads into the primary and the
+       target are held until the frame's save ends. A sweep waits for a running load.
+     - Bench run candidates
+   * - 19
+     - A write-back queued at the end of tile 0 lands after tile 2 has cleared the valid
+       bits, so tile 2 reads tile 0's row.
+     - Serious
+     - Queued rows of an ordinary tile are dropped at the tile change, and those of the
+       update tile are written to the refresh target before the next tile's rows.
+     - Bench run refresh, lane unit bench
+   * - 20
+     - A core reset during a 16-beat read leaves the bridge owing beats, which the next
+       load takes as its first rows.
+     - Serious
+     - The bridge's port is reset with ``rst_n`` and drops outstanding transfers, an
+       integration requirement of the interface. The manager keeps no burst state
+       across a reset.
+     - Bench run core_reset with the memory model reset by ``rst_n``
+   * - 21
+     - A core reset of three ``pclk`` cycles releases the core before the cleared command
+       request has passed the core's synchronizer, so the command runs.
+     - Serious
+     - The core reset lasts at least five ``pclk`` cycles and 16 ``clk`` cycles.
+     - Bench run both_resets
