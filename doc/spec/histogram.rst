@@ -1,0 +1,365 @@
+Intake and histogram
+--------------------
+
+The token stream reaches the histogram sets through three modules in a row:
+``cdfa_token_in`` takes the beats at the pins, ``cdfa_context_map`` maps the two tokens
+of a beat to rows, and ``cdfa_histogram`` counts them into the frame's set through a
+write-back cache of count words. The path takes two tokens a cycle on the traffic of
+a transform block and holds ``tok_tready`` low only when its queues are full or a
+header waits for its set.
+
+Token intake
+~~~~~~~~~~~~
+
+Every ``tok_`` input is registered at the pin, and ``tok_tready`` is a flop. A beat
+taken at the pins moves into a queue of four beats, or straight into the head register
+when the queue is empty, and the head register drives the output beat. ``tok_tready``
+is high in a cycle only if the beats held in the pin register, the queue and the head
+register, together with a beat taken in that cycle, still fit, so no beat is ever
+refused after it was taken. ``accept_enable`` from the frame control holds
+``tok_tready`` low, one cycle later, while the core is not ready (during and after a
+core reset until the clear has ended and the configuration image has arrived).
+
+.. list-table:: ``cdfa_token_in`` ports (besides ``clk`` and ``rst``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``accept_enable``
+     - in
+     - 1
+     - Core ready to take tokens
+   * - ``tok_tvalid``, ``tok_tready``
+     - in, out
+     - 1, 1
+     - Token stream handshake, from and to the top's ports
+   * - ``tok_tdata``, ``tok_tkeep``, ``tok_tlast``, ``tok_tuser``
+     - in
+     - 64, 8, 1, 1
+     - Token stream beat
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - Beat handshake to the context map
+   * - ``out_header``
+     - out
+     - 1
+     - Header beat (``tok_tuser``)
+   * - ``out_data``
+     - out
+     - 64
+     - ``tok_tdata``
+   * - ``out_keep``
+     - out
+     - 2
+     - ``tok_tkeep`` bits 4 and 0
+   * - ``out_last``
+     - out
+     - 1
+     - ``tok_tlast``
+
+Context map stage
+~~~~~~~~~~~~~~~~~
+
+``cdfa_context_map`` is one pipeline stage with an output register, and takes a beat
+whenever that register is empty or is read in the same cycle. It maps both tokens as
+the section on context mapping gives, with ``cfg_map`` holding the 16 entries of the
+configuration image in the layout of the ``MAP`` registers. ``tok_valid[i]`` is set
+for a kept token of a beat that is no header, and ``error[i]`` marks such a token as
+in error. Because ``end`` is a keyword, the start and end bits of a token leave as
+``tile_start[i]`` and ``tile_end[i]``. The header fields are decoded from every beat
+and mean something only with ``out_header``. The replay map (``u_replay_map``) is the
+same module with ``in_header`` tied low.
+
+.. list-table:: ``cdfa_context_map`` ports (besides ``clk`` and ``rst``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cfg_map``
+     - in
+     - 16 x 32
+     - Context map image, entry t in bits 32 t + 31 : 32 t
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - Beat handshake from the skid buffer
+   * - ``in_header``, ``in_data``, ``in_keep``, ``in_last``
+     - in
+     - 1, 64, 2, 1
+     - Beat
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - Mapped beat handshake
+   * - ``out_header``, ``out_last``
+     - out
+     - 1, 1
+     - Header beat, last beat of the frame
+   * - ``tok_valid[i]``, ``error[i]``
+     - out
+     - 2 x 1
+     - Token present, token in error
+   * - ``row[i]``, ``sym[i]``, ``nsyms[i]``
+     - out
+     - 2 x 10, 2 x 4, 2 x 5
+     - Row, symbol and alphabet size
+   * - ``tile[i]``, ``tile_start[i]``, ``tile_end[i]``
+     - out
+     - 2 x 8, 2 x 1, 2 x 1
+     - Tile fields of the token
+   * - ``mask``, ``refresh_allowed``, ``target``, ``update_tile``, ``header_error``
+     - out
+     - 3, 1, 2, 8, 1
+     - Header fields; ``header_error`` is ``refresh_allowed`` with ``target`` zero
+
+Histogram pipeline
+~~~~~~~~~~~~~~~~~~
+
+A count word is half a row of one set: eight 16-bit counts, 128 bits, named by the set,
+the row and the half (symbol bit 3). The histogram unit keeps 16 count words in flops
+and passes each beat through four steps.
+
+Input queue
+   Four beats. The macro of each token's word is formed here from the row. ``in_ready``
+   is a flop and falls only when the queue is full.
+
+Lookup
+   Both tokens' words are compared with the 16 entries. A token whose word is held,
+   also while its read is in flight, is a hit. For a missing word an entry is
+   allocated, its counts set to zero and a read of the word queued, and the beat moves
+   on in the same cycle. A beat with two different missing words allocates one a cycle
+   and moves on in the second. A header beat waits here for its set.
+
+Update
+   Each token adds one to its count, with 16-bit saturation. Two tokens on one count
+   add two.
+
+Fill
+   Two cycles after the read is granted, the word read from the store is added to the
+   entry, together with any token of the update stage on that entry in the same cycle.
+
+An entry is valid, pending (read not yet returned), dirty (counts newer than the
+store), or clean. Because an entry starts from zero and the fill adds the stored word,
+the tokens that arrive while the read is in flight are never lost, and the sum
+saturates as a count would.
+
+Cache size and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache holds 16 words, which covers the coefficient contexts of a transform block
+(a rotation of 12 rows with small alphabets uses 12 words) with room for the words of
+the frame before while they are written back. An entry is allocated only when it is
+invalid or clean, not pending, not being written back and not used by a token in the
+lookup or update stage. Invalid entries and clean entries not used recently are taken
+first. The recently-used bit of an entry is set when a token uses it, and all are
+cleared when every valid entry has one.
+
+Dirty words are written back on port 0, one at a time. A word is chosen for write-back
+when fewer than four entries are free (invalid or clean), taking a dirty entry not used
+recently first, and at once when its frame has closed. The write data are the entry's
+counts in the cycle of the grant, and the entry turns clean then, unless a token
+updates it in that same cycle, in which case it stays dirty and is written once more.
+The entry cannot be allocated to another word until the write is granted, so a read of
+the word can never pass its own write. The write is not requested in a cycle in which
+the read port of the same store asks for the same macro.
+
+Reads wait in a queue of two on port 1, one is issued a cycle, and at most one miss is
+allocated a cycle.
+
+The 16 entries hold 2,048 count flops, and with the multiplexers that read and write
+them the unit synthesizes to about 20,400 cells at the slow corner, 2,822 of them flops.
+The entry count is the parameter ``ENTRIES``. With 12 entries the unit takes about
+16,200 cells, and the class of 16 words in one bank then falls below full rate.
+
+Merge rules
+~~~~~~~~~~~
+
+- A token whose word is in an entry adds to that entry, whether the entry is pending,
+  dirty, clean or being written back.
+- Two tokens of one beat on the same word share one entry and one read, and on the same
+  count add two.
+- A token on an entry that is filled in the same cycle is added in the fill.
+- Back-to-back beats on one count read the count that the previous beat wrote, because
+  the update stage reads and writes the count flops in one cycle.
+
+Frame boundaries
+~~~~~~~~~~~~~~~~
+
+A header beat waits in the lookup stage until ``set_clear`` of the next set is high.
+Frame 0 after a reset uses H0, and sets alternate from there. Taking the header pulses
+``frame_open`` with the header fields and the set. The beat with ``tok_tlast`` pulses
+``frame_close`` as it leaves the lookup stage, with ``token_error`` set when a token of
+the frame or its header was in error, and ``token_count`` giving the tokens of the
+frame that were counted (tokens in error are not). From then on the set's dirty words
+are written back ahead of other write-backs, and once no entry of the set is dirty or
+pending and its last write has been granted, ``frame_settled`` pulses and the set's
+entries are invalidated. The next frame's tokens are counted into the other set in the
+meantime. Frames settle in the order in which they closed.
+
+Special cases:
+
+- A header beat with ``tok_tlast`` opens and closes an empty frame.
+- A header that arrives while a frame is open closes that frame with ``token_error``
+  set, and then opens the next frame as usual.
+- Token beats outside a frame (after a reset, before the first header) are dropped and
+  not counted as errors.
+
+.. list-table:: ``cdfa_histogram`` ports to the frame control (besides ``clk`` and ``rst``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``in_valid``, ``in_ready`` and the context map outputs
+     - in, out
+     - 
+     - Mapped beat; ``nsyms`` and the tile fields are not used
+   * - ``set_clear``
+     - in
+     - 2
+     - Set k is clear
+   * - ``frame_open``
+     - out
+     - 1
+     - Pulse: header taken
+   * - ``open_set``, ``open_mask``, ``open_refresh_allowed``, ``open_target``,
+       ``open_update_tile``, ``open_header_error``
+     - out
+     - 1, 3, 1, 2, 8, 1
+     - The frame's set and header fields, held from ``frame_open`` until the next one
+   * - ``frame_close``
+     - out
+     - 1
+     - Pulse: last beat taken
+   * - ``close_set``, ``token_error``, ``token_count``
+     - out
+     - 1, 1, 32
+     - Set, error flag and counted tokens of the closed frame, held until the next close
+   * - ``frame_settled``, ``settled_set``
+     - out
+     - 1, 1
+     - Pulse: every count of the frame in ``settled_set`` is in its store
+   * - ``error_count_inc``
+     - out
+     - 2
+     - Tokens in error in this cycle
+
+The store ports are driven once for each set, with the prefixes ``h0_`` and ``h1_``.
+Entry 0 of each array is port 0 (write, narrow) and entry 1 is port 1 (read, narrow).
+Only the read port's response is taken.
+
+.. list-table:: ``cdfa_histogram`` store ports, for ``h0_`` and ``h1_``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``req_valid``
+     - out
+     - 2
+     - Request of ports 0 and 1
+   * - ``req_row``
+     - out
+     - 2 x 10
+     - Row
+   * - ``req_halves``
+     - out
+     - 2 x 2
+     - One-hot half
+   * - ``req_write``
+     - out
+     - 2
+     - 1 on port 0, 0 on port 1
+   * - ``req_wdata``
+     - out
+     - 2 x 256
+     - Count word in bits 127:0 of port 0, zero on port 1
+   * - ``req_grant``
+     - in
+     - 2
+     - Grant of ports 0 and 1
+   * - ``rsp_valid``, ``rsp_data``
+     - in
+     - 1, 256
+     - Response of port 1, word in bits 127:0
+
+A read request is held until granted. The write request keeps its row and half until
+granted, but falls while it waits for a read of the same macro, and its data can change
+while it waits, because the store takes them in the cycle of the grant.
+
+Traffic and token rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rate is counted at the token pins while two tokens are offered every cycle, from
+beat 256 of a frame to its last beat, with stores that grant every request that the
+unit's own ports do not block. A class at full rate loses cycles only while its words
+are first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Traffic
+     - Tokens a cycle
+     - Bench minimum
+   * - Coefficients
+     - Rows 100 to 111 in random order, alphabets of 2, 3 and 4
+     - 2.0
+     - 1.99
+   * - One word
+     - Row 200, symbols 0 to 7 at random
+     - 2.0
+     - 1.99
+   * - One count
+     - Row 57, symbol 5, every token
+     - 2.0
+     - 1.99
+   * - 16 words in one bank
+     - Rows 0, 3 to 45, symbols 0 to 7
+     - 2.0
+     - 1.99
+   * - 32 words in one bank
+     - Rows 0, 3 to 93 in rotation, symbols 0 to 7
+     - 0.667
+     - 0.65
+   * - Uniform
+     - Any row of 0 to 767, any symbol
+     - 0.87
+     - 0.85
+
+Every token of the 32-word class misses. Each miss needs a read and the write-back of
+a dirty word in the same two macros, and the write waits when the read wants its
+macro, so a beat takes three cycles. Uniform traffic misses on most tokens, but its
+reads and writes spread over all six macros.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench connects the three modules to behavioural H0 and H1 stores with
+the store port timing, a frame control that clears a settled set after 40 cycles, and
+a reference that counts every token of a frame. At each ``frame_settled`` it compares
+all 12,288 counts of the set with the reference, and it checks ``frame_open``,
+``frame_close`` and the sum of ``error_count_inc``. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``+test=random``
+     - 60 frames of mixed traffic, tokens in error, half beats, empty frames, headers
+       inside frames, 20% of store requests refused, 10% of beats delayed
+   * - ``+test=rates``
+     - The six traffic classes above, one frame each, with their rate checked
+   * - ``+test=saturate``
+     - 72,000 tokens on row 9 that take one count past 65,535, then uniform traffic that
+       evicts the word, then 200 more tokens on the saturated count, added in the fill
+   * - ``+bad_reference``
+     - Adds one to a count of the reference, so that the run must fail

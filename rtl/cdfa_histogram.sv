@@ -1,0 +1,686 @@
+module cdfa_histogram
+  import cdfa_pkg::*;
+#(
+  parameter int ENTRIES = 16,
+  parameter int QUEUE_DEPTH = 4,
+  parameter int FREE_RESERVE = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic                   in_header,
+  input  logic                   in_last,
+  input  logic [1:0]             tok_valid,
+  input  logic [1:0][9:0]        row,
+  input  logic [1:0][3:0]        sym,
+  input  logic [1:0]             error,
+  input  logic [2:0]             mask,
+  input  logic                   refresh_allowed,
+  input  logic [1:0]             target,
+  input  logic [7:0]             update_tile,
+  input  logic                   header_error,
+
+  input  logic [1:0]             set_clear,
+  output logic                   frame_open,
+  output logic                   open_set,
+  output logic [2:0]             open_mask,
+  output logic                   open_refresh_allowed,
+  output logic [1:0]             open_target,
+  output logic [7:0]             open_update_tile,
+  output logic                   open_header_error,
+  output logic                   frame_close,
+  output logic                   close_set,
+  output logic                   token_error,
+  output logic [31:0]            token_count,
+  output logic                   frame_settled,
+  output logic                   settled_set,
+  output logic [1:0]             error_count_inc,
+
+  output logic [1:0]             h0_req_valid,
+  output logic [1:0][9:0]        h0_req_row,
+  output logic [1:0][1:0]        h0_req_halves,
+  output logic [1:0]             h0_req_write,
+  output logic [1:0][255:0]      h0_req_wdata,
+  input  logic [1:0]             h0_req_grant,
+  input  logic                   h0_rsp_valid,
+  input  logic [255:0]           h0_rsp_data,
+
+  output logic [1:0]             h1_req_valid,
+  output logic [1:0][9:0]        h1_req_row,
+  output logic [1:0][1:0]        h1_req_halves,
+  output logic [1:0]             h1_req_write,
+  output logic [1:0][255:0]      h1_req_wdata,
+  input  logic [1:0]             h1_req_grant,
+  input  logic                   h1_rsp_valid,
+  input  logic [255:0]           h1_rsp_data
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int QPTR_BITS = $clog2(QUEUE_DEPTH);
+  localparam int KEY_BITS = 12;
+
+  typedef struct packed {
+    logic            header;
+    logic            last;
+    logic [1:0]      valid;
+    logic [1:0]      error;
+    logic [1:0][9:0] row;
+    logic [1:0][3:0] sym;
+    logic [1:0][2:0] macro;
+    logic [2:0]      mask;
+    logic            refresh_allowed;
+    logic [1:0]      target;
+    logic [7:0]      update_tile;
+    logic            header_error;
+  } beat_t;
+
+  typedef struct packed {
+    logic       set;
+    logic [9:0] row;
+    logic       half;
+    logic [2:0] macro;
+    logic [INDEX_BITS-1:0] entry;
+  } read_t;
+
+  function automatic logic [INDEX_BITS-1:0] first_index(input logic [ENTRIES-1:0] vector);
+    logic [INDEX_BITS-1:0] index;
+    index = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (vector[e]) begin
+        index = INDEX_BITS'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [15:0] add_saturate(input logic [15:0] count, input logic [15:0] addend);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {1'b0, addend};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  // input queue
+  beat_t                  queue [QUEUE_DEPTH];
+  beat_t                  queue_in;
+  logic [QPTR_BITS-1:0]   queue_write_ptr;
+  logic [QPTR_BITS-1:0]   queue_read_ptr;
+  logic [QPTR_BITS:0]     queue_count;
+  logic                   queue_push;
+  logic                   queue_pop;
+  logic                   ready_q;
+
+  assign in_ready = ready_q;
+  assign queue_push = in_valid & ready_q;
+
+  always_comb begin
+    queue_in.header = in_header;
+    queue_in.last = in_last;
+    queue_in.valid = tok_valid & ~error;
+    queue_in.error = tok_valid & error;
+    queue_in.row = row;
+    queue_in.sym = sym;
+    queue_in.macro[0] = row_macro(row[0], sym[0][3]);
+    queue_in.macro[1] = row_macro(row[1], sym[1][3]);
+    queue_in.mask = mask;
+    queue_in.refresh_allowed = refresh_allowed;
+    queue_in.target = target;
+    queue_in.update_tile = update_tile;
+    queue_in.header_error = header_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write_ptr] <= queue_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write_ptr <= '0;
+      queue_read_ptr <= '0;
+      queue_count <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      logic [QPTR_BITS:0] count_next;
+      count_next = queue_count + (QPTR_BITS+1)'(queue_push) - (QPTR_BITS+1)'(queue_pop);
+      if (queue_push) begin
+        queue_write_ptr <= queue_write_ptr + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read_ptr <= queue_read_ptr + 1'b1;
+      end
+      queue_count <= count_next;
+      ready_q <= count_next < (QPTR_BITS+1)'(QUEUE_DEPTH);
+    end
+  end
+
+  // cache entries
+  logic [ENTRIES-1:0]                  entry_valid;
+  logic [ENTRIES-1:0]                  entry_pending;
+  logic [ENTRIES-1:0]                  entry_dirty;
+  logic [ENTRIES-1:0]                  entry_used;
+  logic [ENTRIES-1:0][KEY_BITS-1:0]    entry_key;
+  logic [ENTRIES-1:0][2:0]             entry_macro;
+  logic [ENTRIES-1:0][7:0][15:0]       entry_count;
+  logic [ENTRIES-1:0]                  entry_set;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_set[e] = entry_key[e][KEY_BITS-1];
+    end
+  end
+
+  // lookup stage
+  beat_t                           lookup;
+  logic                            lookup_valid;
+  logic                            lookup_advance;
+  logic                            lookup_resolved;
+  logic [1:0]                      lookup_tokens;
+  logic [1:0][KEY_BITS-1:0]        lookup_key;
+  logic [1:0][ENTRIES-1:0]         hit;
+  logic [1:0]                      hit_any;
+  logic                            same_key;
+  logic [1:0]                      miss;
+  logic                            need_alloc;
+  logic [KEY_BITS-1:0]             alloc_key;
+  logic [2:0]                      alloc_macro;
+  logic [ENTRIES-1:0]              alloc_blocked;
+  logic [ENTRIES-1:0]              free_preferred;
+  logic [ENTRIES-1:0]              free_any;
+  logic                            alloc_go;
+  logic [INDEX_BITS-1:0]           alloc_index;
+  logic                            header_go;
+  logic                            header_close;
+  logic                            frame_active;
+  logic                            current_set;
+  logic                            next_set;
+
+  // update stage
+  logic                            update_valid;
+  logic [1:0]                      update_tokens;
+  logic [1:0][INDEX_BITS-1:0]      update_entry;
+  logic [1:0][2:0]                 update_lane;
+  logic                            update_go;
+  logic [ENTRIES-1:0]              update_ref;
+
+  // read queue and fill
+  read_t                           read_queue [2];
+  logic                            read_write_ptr;
+  logic                            read_read_ptr;
+  logic [1:0]                      read_count;
+  read_t                           read_head;
+  logic                            read_grant;
+  logic                            fill_stage1_valid;
+  logic                            fill_stage1_set;
+  logic [INDEX_BITS-1:0]           fill_stage1_entry;
+  logic                            fill_valid;
+  logic                            fill_set;
+  logic [INDEX_BITS-1:0]           fill_entry;
+  logic [7:0][15:0]                fill_data;
+  logic [7:0][15:0]                fill_sum;
+
+  // write-back
+  logic                            writeback_valid;
+  logic                            writeback_set;
+  logic [9:0]                      writeback_row;
+  logic                            writeback_half;
+  logic [2:0]                      writeback_macro;
+  logic [INDEX_BITS-1:0]           writeback_entry;
+  logic                            writeback_blocked;
+  logic                            writeback_grant;
+  logic [ENTRIES-1:0]              clean_candidate;
+  logic [ENTRIES-1:0]              flush_candidate;
+  logic [ENTRIES-1:0]              old_candidate;
+  logic                            clean_go;
+  logic [INDEX_BITS-1:0]           clean_index;
+  logic                            free_low;
+  logic [1:0]                      flushing;
+  logic                            flush_older;
+  logic [1:0]                      settle_ready;
+  logic                            settle_go;
+  logic                            settle_set;
+
+  // lookup
+  assign queue_pop = (queue_count != '0) & (~lookup_valid | lookup_advance);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+    end else if (~lookup_valid | lookup_advance) begin
+      lookup_valid <= queue_count != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      lookup <= queue[queue_read_ptr];
+    end
+  end
+
+  always_comb begin
+    lookup_tokens = lookup.valid & {2{frame_active & ~lookup.header}};
+    for (int i = 0; i < 2; i++) begin
+      lookup_key[i] = {current_set, lookup.row[i], lookup.sym[i][3]};
+      for (int e = 0; e < ENTRIES; e++) begin
+        hit[i][e] = entry_valid[e] & (entry_key[e] == lookup_key[i]);
+      end
+      hit_any[i] = |hit[i];
+    end
+    same_key = lookup_key[0] == lookup_key[1];
+    miss[0] = lookup_tokens[0] & ~hit_any[0];
+    miss[1] = lookup_tokens[1] & ~hit_any[1] & ~(lookup_tokens[0] & same_key);
+    need_alloc = miss[0] | miss[1];
+    alloc_key = miss[0] ? lookup_key[0] : lookup_key[1];
+    alloc_macro = miss[0] ? lookup.macro[0] : lookup.macro[1];
+  end
+
+  // allocation takes an invalid or clean entry that no token in flight refers to
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic clean;
+      clean = entry_valid[e] & ~entry_dirty[e] & ~entry_pending[e]
+            & ~(writeback_valid & (writeback_entry == INDEX_BITS'(e)));
+      alloc_blocked[e] = hit[0][e] | hit[1][e] | update_ref[e];
+      free_preferred[e] = (~entry_valid[e] | (clean & ~entry_used[e])) & ~alloc_blocked[e];
+      free_any[e] = (~entry_valid[e] | clean) & ~alloc_blocked[e];
+    end
+    alloc_index = (|free_preferred) ? first_index(free_preferred) : first_index(free_any);
+    alloc_go = lookup_valid & need_alloc & (|free_any) & (read_count != 2'd2);
+  end
+
+  assign header_close = lookup_valid & lookup.header & frame_active;
+  assign header_go = lookup_valid & lookup.header & ~frame_active & set_clear[next_set];
+  // a beat with one missing word moves on in the cycle that allocates it
+  assign lookup_resolved = lookup.header ? header_go : (~need_alloc | (alloc_go & ~(miss[0] & miss[1])));
+  assign lookup_advance = lookup_valid & lookup_resolved & (lookup.header | ~update_valid | update_go);
+
+  // frame boundaries
+  logic [1:0] beat_errors;
+  logic [1:0] beat_counted;
+  logic       beat_close;
+  logic       frame_error_flag;
+  logic [31:0] frame_tokens;
+
+  assign beat_errors = lookup.error & {2{frame_active & ~lookup.header}};
+  assign beat_counted = lookup_tokens;
+  assign beat_close = lookup_advance & ~lookup.header & lookup.last & frame_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_active <= 1'b0;
+      current_set <= 1'b0;
+      next_set <= 1'b0;
+      frame_error_flag <= 1'b0;
+      frame_tokens <= '0;
+      frame_open <= 1'b0;
+      frame_close <= 1'b0;
+      error_count_inc <= '0;
+      open_set <= 1'b0;
+      open_mask <= '0;
+      open_refresh_allowed <= 1'b0;
+      open_target <= '0;
+      open_update_tile <= '0;
+      open_header_error <= 1'b0;
+      close_set <= 1'b0;
+      token_error <= 1'b0;
+      token_count <= '0;
+    end else begin
+      frame_open <= header_go;
+      frame_close <= 1'b0;
+      error_count_inc <= '0;
+
+      if (header_go) begin
+        open_set <= next_set;
+        open_mask <= lookup.mask;
+        open_refresh_allowed <= lookup.refresh_allowed;
+        open_target <= lookup.target;
+        open_update_tile <= lookup.update_tile;
+        open_header_error <= lookup.header_error;
+        current_set <= next_set;
+        next_set <= ~next_set;
+        frame_error_flag <= lookup.header_error;
+        frame_tokens <= '0;
+        frame_active <= ~lookup.last;
+        if (lookup.last) begin
+          frame_close <= 1'b1;
+          close_set <= next_set;
+          token_error <= lookup.header_error;
+          token_count <= '0;
+        end
+      end
+
+      // a header inside a frame closes that frame as in error before it opens the next
+      if (header_close) begin
+        frame_active <= 1'b0;
+        frame_close <= 1'b1;
+        close_set <= current_set;
+        token_error <= 1'b1;
+        token_count <= frame_tokens;
+      end
+
+      if (lookup_advance & ~lookup.header & frame_active) begin
+        error_count_inc <= 2'(beat_errors[0]) + 2'(beat_errors[1]);
+        frame_error_flag <= frame_error_flag | (|beat_errors);
+        frame_tokens <= frame_tokens + 32'(beat_counted[0]) + 32'(beat_counted[1]);
+      end
+
+      if (beat_close) begin
+        frame_active <= 1'b0;
+        frame_close <= 1'b1;
+        close_set <= current_set;
+        token_error <= frame_error_flag | (|beat_errors);
+        token_count <= frame_tokens + 32'(beat_counted[0]) + 32'(beat_counted[1]);
+      end
+    end
+  end
+
+  // update stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= 1'b0;
+      update_tokens <= '0;
+    end else if (~update_valid | update_go) begin
+      update_valid <= lookup_advance & ~lookup.header;
+      update_tokens <= lookup_tokens & {2{lookup_advance & ~lookup.header}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_advance & ~lookup.header & (~update_valid | update_go)) begin
+      for (int i = 0; i < 2; i++) begin
+        update_entry[i] <= hit_any[i] ? first_index(hit[i]) : alloc_index;
+        update_lane[i] <= lookup.sym[i][2:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      update_ref[e] = update_valid
+                    & ((update_tokens[0] & (update_entry[0] == INDEX_BITS'(e)))
+                     | (update_tokens[1] & (update_entry[1] == INDEX_BITS'(e))));
+    end
+  end
+
+  assign update_go = update_valid;
+
+  logic              same_count;
+  logic [1:0][15:0]  update_old;
+  logic [1:0][15:0]  update_new;
+  logic [1:0]        update_write;
+
+  always_comb begin
+    same_count = (update_entry[0] == update_entry[1]) & (update_lane[0] == update_lane[1])
+               & (&update_tokens);
+    for (int i = 0; i < 2; i++) begin
+      update_old[i] = entry_count[update_entry[i]][update_lane[i]];
+    end
+    update_new[0] = add_saturate(update_old[0], same_count ? 16'd2 : 16'd1);
+    update_new[1] = add_saturate(update_old[1], 16'd1);
+    update_write[0] = update_go & update_tokens[0];
+    update_write[1] = update_go & update_tokens[1] & ~same_count;
+  end
+
+  // fill from the read port
+  // a token on the entry being filled is added in the fill itself, so that the update
+  // stage never waits for a fill
+  assign fill_data = fill_set ? h1_rsp_data[127:0] : h0_rsp_data[127:0];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [1:0]  fill_increment;
+      logic [17:0] sum;
+      fill_increment = '0;
+      if (update_write[0] & (update_entry[0] == fill_entry) & (update_lane[0] == 3'(c))) begin
+        fill_increment = same_count ? 2'd2 : 2'd1;
+      end
+      if (update_write[1] & (update_entry[1] == fill_entry) & (update_lane[1] == 3'(c))) begin
+        fill_increment = fill_increment + 2'd1;
+      end
+      sum = 18'(fill_data[c]) + 18'(entry_count[fill_entry][c]) + 18'(fill_increment);
+      fill_sum[c] = (sum > 18'd65535) ? 16'hFFFF : sum[15:0];
+    end
+  end
+
+  // count words
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (alloc_go & (alloc_index == INDEX_BITS'(e))) begin
+          entry_count[e][c] <= '0;
+        end else if (fill_valid & (fill_entry == INDEX_BITS'(e))) begin
+          entry_count[e][c] <= fill_sum[c];
+        end else if (update_write[0] & (update_entry[0] == INDEX_BITS'(e)) & (update_lane[0] == 3'(c))) begin
+          entry_count[e][c] <= update_new[0];
+        end else if (update_write[1] & (update_entry[1] == INDEX_BITS'(e)) & (update_lane[1] == 3'(c))) begin
+          entry_count[e][c] <= update_new[1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_go) begin
+      entry_key[alloc_index] <= alloc_key;
+      entry_macro[alloc_index] <= alloc_macro;
+    end
+  end
+
+  // entry state
+  logic [ENTRIES-1:0] touched;
+  logic [ENTRIES-1:0] used_next;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      touched[e] = lookup_advance & ((lookup_tokens[0] & hit[0][e]) | (lookup_tokens[1] & hit[1][e]));
+    end
+    used_next = entry_used | touched;
+    if (&(used_next | ~entry_valid)) begin
+      used_next = touched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_pending <= '0;
+      entry_dirty <= '0;
+      entry_used <= '0;
+    end else begin
+      entry_used <= used_next;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (settle_go & (entry_set[e] == settle_set)) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (writeback_grant & (writeback_entry == INDEX_BITS'(e))) begin
+          entry_dirty[e] <= 1'b0;
+        end
+        if (update_write[0] & (update_entry[0] == INDEX_BITS'(e))) begin
+          entry_dirty[e] <= 1'b1;
+        end
+        if (update_write[1] & (update_entry[1] == INDEX_BITS'(e))) begin
+          entry_dirty[e] <= 1'b1;
+        end
+        if (fill_valid & (fill_entry == INDEX_BITS'(e))) begin
+          entry_pending[e] <= 1'b0;
+          entry_dirty[e] <= 1'b1;
+        end
+        if (alloc_go & (alloc_index == INDEX_BITS'(e))) begin
+          entry_valid[e] <= 1'b1;
+          entry_pending[e] <= 1'b1;
+          entry_dirty[e] <= 1'b0;
+          entry_used[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // read queue, one read a cycle on port 1
+  assign read_head = read_queue[read_read_ptr];
+  assign read_grant = (read_count != '0) & (read_head.set ? h1_req_grant[1] : h0_req_grant[1]);
+
+  always_ff @(posedge clk) begin
+    if (alloc_go) begin
+      read_queue[read_write_ptr] <= '{set: alloc_key[KEY_BITS-1], row: alloc_key[10:1],
+                                      half: alloc_key[0], macro: alloc_macro, entry: alloc_index};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_write_ptr <= 1'b0;
+      read_read_ptr <= 1'b0;
+      read_count <= '0;
+      fill_stage1_valid <= 1'b0;
+      fill_valid <= 1'b0;
+    end else begin
+      if (alloc_go) begin
+        read_write_ptr <= ~read_write_ptr;
+      end
+      if (read_grant) begin
+        read_read_ptr <= ~read_read_ptr;
+      end
+      read_count <= read_count + 2'(alloc_go) - 2'(read_grant);
+      fill_stage1_valid <= read_grant;
+      fill_valid <= fill_stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_stage1_set <= read_head.set;
+    fill_stage1_entry <= read_head.entry;
+    fill_set <= fill_stage1_set;
+    fill_entry <= fill_stage1_entry;
+  end
+
+  // write-back of dirty words on port 0
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      clean_candidate[e] = entry_valid[e] & entry_dirty[e] & ~entry_pending[e]
+                         & ~(writeback_valid & (writeback_entry == INDEX_BITS'(e)));
+      flush_candidate[e] = clean_candidate[e] & flushing[entry_set[e]];
+      old_candidate[e] = clean_candidate[e] & ~entry_used[e];
+    end
+    if (|flush_candidate) begin
+      clean_index = first_index(flush_candidate);
+    end else if (|old_candidate) begin
+      clean_index = first_index(old_candidate);
+    end else begin
+      clean_index = first_index(clean_candidate);
+    end
+    clean_go = (~writeback_valid | writeback_grant) & ((|flush_candidate) | (free_low & (|clean_candidate)));
+  end
+
+  // hold the write while the read port uses the same macro of the same store
+  assign writeback_blocked = (read_count != '0) & (read_head.set == writeback_set)
+                           & (read_head.macro == writeback_macro);
+  assign writeback_grant = writeback_valid & ~writeback_blocked
+                         & (writeback_set ? h1_req_grant[0] : h0_req_grant[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_valid <= 1'b0;
+    end else if (clean_go) begin
+      writeback_valid <= 1'b1;
+    end else if (writeback_grant) begin
+      writeback_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clean_go) begin
+      writeback_entry <= clean_index;
+      writeback_set <= entry_set[clean_index];
+      writeback_row <= entry_key[clean_index][10:1];
+      writeback_half <= entry_key[clean_index][0];
+      writeback_macro <= entry_macro[clean_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_low <= 1'b0;
+    end else begin
+      logic [INDEX_BITS:0] free_count;
+      free_count = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic free;
+        free = ~entry_valid[e] | ~(entry_dirty[e] | entry_pending[e]);
+        free_count = free_count + (INDEX_BITS+1)'(free);
+      end
+      free_low <= free_count < (INDEX_BITS+1)'(FREE_RESERVE);
+    end
+  end
+
+  // flush and settle, in the order the frames closed
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic busy;
+      busy = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        busy = busy | (entry_valid[e] & (entry_set[e] == 1'(s)) & (entry_dirty[e] | entry_pending[e]));
+      end
+      busy = busy | (writeback_valid & (writeback_set == 1'(s)));
+      busy = busy | (flushing[1-s] & (flush_older != 1'(s)));
+      settle_ready[s] = flushing[s] & ~busy;
+    end
+    settle_go = |settle_ready;
+    settle_set = settle_ready[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushing <= '0;
+      flush_older <= 1'b0;
+      frame_settled <= 1'b0;
+      settled_set <= 1'b0;
+    end else begin
+      frame_settled <= settle_go;
+      if (settle_go) begin
+        settled_set <= settle_set;
+        flushing[settle_set] <= 1'b0;
+      end
+      if (frame_close) begin
+        flushing[close_set] <= 1'b1;
+        if (~(flushing[~close_set] & ~(settle_go & (settle_set != close_set)))) begin
+          flush_older <= close_set;
+        end
+      end
+    end
+  end
+
+  // store ports
+  always_comb begin
+    h0_req_valid[0] = writeback_valid & ~writeback_blocked & ~writeback_set;
+    h1_req_valid[0] = writeback_valid & ~writeback_blocked & writeback_set;
+    h0_req_valid[1] = (read_count != '0) & ~read_head.set;
+    h1_req_valid[1] = (read_count != '0) & read_head.set;
+    h0_req_row[0] = writeback_row;
+    h1_req_row[0] = writeback_row;
+    h0_req_row[1] = read_head.row;
+    h1_req_row[1] = read_head.row;
+    h0_req_halves[0] = {writeback_half, ~writeback_half};
+    h1_req_halves[0] = {writeback_half, ~writeback_half};
+    h0_req_halves[1] = {read_head.half, ~read_head.half};
+    h1_req_halves[1] = {read_head.half, ~read_head.half};
+    h0_req_write = 2'b01;
+    h1_req_write = 2'b01;
+    h0_req_wdata[0] = {128'd0, entry_count[writeback_entry]};
+    h1_req_wdata[0] = {128'd0, entry_count[writeback_entry]};
+    h0_req_wdata[1] = '0;
+    h1_req_wdata[1] = '0;
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (~fill_valid | (fill_set ? h1_rsp_valid : h0_rsp_valid))
+        else $error("histogram fill without read data");
+      assert (~(alloc_go & update_ref[alloc_index]))
+        else $error("histogram allocated an entry in use");
+    end
+  end
+
+endmodule
