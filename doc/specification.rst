@@ -326,6 +326,10 @@ position m mod 2. Within a half, field j (0 to 7) is in bits 16 j + 15 : 16 j.
      - Each lane's working CDFs
 
 .. include:: spec/units.rst
-.. include:: spec/throughput.rst
+.. include:: spec/stores.rst
+.. include:: spec/histogram.rst
+.. include:: spec/cost.rst
+.. include:: spec/lane.rst
+.. include:: spec/context.rst
 .. include:: spec/clocking.rst
 .. include:: spec/floorplan.rst
