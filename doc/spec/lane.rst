@@ -1,0 +1,184 @@
+Range-coder lane
+----------------
+
+Each lane (``cdfa_lane``) codes the tiles of its replay queue one symbol a cycle. It
+holds the rows that its tile is adapting in a row cache of flip-flops, codes each symbol
+with the range coder of the Range coding section, adapts the row as the CDF adaptation
+section gives, resolves carries and packs the bytes into beats. The lane is built from
+three modules: ``cdfa_lane_cache`` (token stage, lookahead, row cache, misses, write-back
+and adaptation), ``cdfa_lane_coder`` (range coder and flush) and ``cdfa_lane_bytes``
+(carry resolution and packing).
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Token
+     - Registers the token from the replay queue and forms ``row mod 3``
+   * - Lookahead
+     - Eight tokens, head in entry 0. Each entry holds its row, symbol, alphabet size,
+       bank and whether the row has been written to the tile's own copy.
+   * - Issue
+     - Hit from the head's tag compare, made a cycle earlier. Row selected from the hit
+       way, ``fl`` and ``fh`` selected, the row adapted and written back into the way.
+   * - Slot
+     - ``b = fl >> 6``, ``c6 = fh >> 6``, ``b - c6`` recoded into five radix-4 digits, and
+       the constant terms, the digit negations and the correction's -1 summed into one
+       offset
+   * - Range
+     - Five partial products of ``rng >> 8``, the offset and the ``rng`` addend summed,
+       the leading-zero count and the normalizing shift. This is the only loop on
+       ``rng``.
+   * - Increment
+     - ``u`` from ``rng >> 8`` and ``b``, and the increment ``rng - u`` of ``low``
+   * - Window
+     - ``low``, ``cnt`` and the emitted values, or the flush at the end of a tile
+   * - Bytes
+     - A queue of 16 emitted values, carry resolution and the beat packer, then a
+       two-beat output buffer
+
+The next symbol on the same row reads the adapted row from the way in the next cycle, so
+back-to-back symbols on one row need no bypass. The issue stage stops only on a miss of
+the head, on an empty lookahead, or when the value queue lacks room. Issue needs
+``queue fill + 2 x (operations in slot, range, increment and window) + 2 <= 16``, so
+everything behind the issue stage flows without a stall.
+
+For ``s = 0`` the range stage computes ``rng - v``. When ``b - c6`` is 512 (``s = 0``
+and ``c6 = 0``) no product is formed and the ``rng`` addend carries ``2 rng`` instead of
+``2 (rng & 0xFF)``. A bubble is coded the same way with ``N = 0``, and a flush puts
+65,536 in the offset, so ``rng`` needs no hold or load multiplexer. The correction bit
+``(a & 1) ((c6 & 1) - (b & 1))`` is split into a -1 in the offset and one bit in the low
+position of the ``rng`` addend.
+
+Row cache
+~~~~~~~~~
+
+The cache has eight fully associative ways. A way holds a row tag, the fifteen
+boundaries (15 bits each), the counter (6 bits) and the states valid, pending, dirty and
+recently used. The coefficient contexts that one transform block codes at a time (the
+base-level, range and sign contexts of the current scan position and of its
+neighbours) are about four to six rows, and the lookahead holds up to eight further
+tokens, so eight ways hold the working set and the rows that the lookahead has already
+fetched. Sixteen ways would double the cache's 1,850 flip-flops and its multiplexers, and
+eight fit the lane's share of the block.
+
+Slots above bit 14 of a boundary and above bit 5 of the counter are not kept. A
+boundary never exceeds 32,767 and a counter never exceeds 32, and rows written by the
+lane have zeros in those bits.
+
+Every cycle the first lookahead entry of the open tile whose row is neither cached nor
+pending is chosen. A way is allocated to it (tag replaced, state pending) and a read is
+queued. The victim is taken, in this order, from:
+
+1. a way that is neither valid nor pending;
+2. a valid way that no lookahead entry needs, in another bank than the incoming row
+   and not recently used;
+3. the same without the bank condition;
+4. the same in another bank, recently used;
+5. any valid way that no lookahead entry needs.
+
+A dirty victim may be chosen only while the write-back queue (two rows) has room. Its
+row is copied into the queue in the next cycle, before any read can return into the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row state
+     - Ordinary tile
+     - Update tile
+   * - Not yet written this tile
+     - Primary through the context store, counter set to zero
+     - Primary through the context store, counter set to zero
+   * - Written this tile
+     - Store L
+     - Refresh target through the context store (``cs_req_target`` = 1)
+
+The lane keeps one bit per row (768 bits), set when a dirty row is evicted and cleared
+at the start of every tile. A read of a row that is in the write-back queue or in the
+eviction stage waits until its write has been granted. At most two L reads, two queued
+context-store reads and four context-store reads in all are outstanding.
+
+The L write port has the higher priority in the store, so a queued write is offered
+only when the pending L read is for another bank, or when the queue is full. On the
+context store, reads go first, and a write goes when the queue is full or no read waits.
+A request that is offered stays offered until it is granted.
+
+Tiles
+~~~~~
+
+A tile opens when its first token reaches the head of the lookahead and the previous
+tile has closed. The opening clears the 768 row bits and decides whether the tile is the
+update tile (``enc_refresh`` set and the tile equal to ``enc_update_tile``). The
+lookahead fetches rows only for entries up to the first token with ``end`` set, so no
+row of the next tile is fetched before its tile opens.
+
+When the last token of a tile issues, the lane inserts a flush operation behind it.
+For an ordinary tile the cache, the eviction stage and the write-back queue are
+emptied in the same cycle, so no write of the old tile can reach L after the next tile
+has cleared its row bits. For the update tile every dirty way is evicted into the
+write-back queue and written to the target, and the next tile opens only when the queue
+is empty. No read is outstanding when a tile ends, because a token issues only after
+its row has arrived and only rows of the tile's own tokens are fetched.
+
+``tok_start`` is not needed by the lane, which closes a tile on ``end``. ``enc_start``,
+``enc_primary`` and ``enc_target`` are used by the context store.
+
+Bytes
+~~~~~
+
+The window stage emits up to two values a symbol and up to two at a flush, each a byte
+with a carry in bit 8. The byte stage takes one value a cycle. It holds the last byte
+below 0xFF and counts the 0xFF bytes behind it in 16 bits. A value with a carry, or
+below 0xFF, releases the held byte (plus the carry) and the counted bytes (0x00 after a
+carry, else 0xFF), and becomes the held byte. At the end of a tile the held byte and the
+counted bytes are released and the beat that holds the last byte has ``byte_last`` set.
+The packer adds up to eight bytes a cycle to the beat, and a full or last beat moves to
+the output buffer.
+
+A run of more than 65,535 bytes of 0xFF is not supported. It needs more than
+100 million symbols coded at the highest probability that adaptation reaches in one
+tile.
+
+``idle`` is high when the token stage, the lookahead, the coder, the value queue, the
+byte stage and the output buffer are empty, no tile is open, no flush or drain is left,
+and no write or read is queued or outstanding.
+
+Rates
+~~~~~
+
+The rate is symbols taken per cycle while the replay queue offers a token. The figures
+are from the lane's unit testbench with one lane, the L store model granting every read
+that no write of the lane blocks, context-store reads returning after 3 to 6 cycles,
+and ``byte_ready`` always high. Windows open after the tile's last first touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Rate
+     - Cause of stalls
+   * - Coefficient traffic on up to eight rows over all banks, back-to-back symbols on
+       one row
+     - 1.0
+     - None
+   * - Twelve rows of one bank in rotation
+     - 0.98
+     - Misses that the lookahead of eight tokens does not hide, while reads and
+       write-backs share the bank
+   * - Sixteen rows over all banks in rotation
+     - 0.97
+     - Misses that the lookahead does not hide
+   * - Tiles of 40 symbols on six rows, every row a first touch, half of the context
+       store's grants taken by the other lane
+     - 0.73
+     - Primary reads at the start of each tile, the flush and the tile change
+   * - Symbols of more than 8 bits on average
+     - 8 / bits a symbol (derived, not measured)
+     - The byte stage takes one value a cycle
+
+The start of every tile waits for the primary reads of its first rows, which is one
+context-store latency and the grant wait.
