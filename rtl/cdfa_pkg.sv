@@ -7,17 +7,25 @@ package cdfa_pkg;
   localparam int ROW_DATA_BITS = 256;
   localparam int TOTAL_BITS = 40;
 
-  // row div 3 as a multiply by 683 / 2048, exact for rows below 768
+  // row = 64 a + b = 63 a + (a + b), and 63 a is a multiple of 3, so both the
+  // quotient and the remainder come from the 7-bit sum a + b; this keeps the
+  // mapping to one short add and a small table instead of a constant multiply
+  function automatic logic [6:0] row_digit_sum(input logic [ROW_BITS-1:0] row);
+    return 7'(row[9:6]) + 7'(row[5:0]);
+  endfunction
+
   function automatic logic [WORD_BITS-1:0] row_word(input logic [ROW_BITS-1:0] row);
-    logic [19:0] product;
-    product = 20'(row) * 20'd683;
-    return product[18:11];
+    logic [6:0] sum;
+    logic [WORD_BITS-1:0] high;
+    sum = row_digit_sum(row);
+    high = WORD_BITS'(row[9:6]) * WORD_BITS'(21);
+    return high + WORD_BITS'(sum / 7'd3);
   endfunction
 
   function automatic logic [1:0] row_bank(input logic [ROW_BITS-1:0] row);
-    logic [ROW_BITS-1:0] triple;
-    triple = ROW_BITS'(row_word(row)) * ROW_BITS'(3);
-    return 2'(row - triple);
+    logic [6:0] sum;
+    sum = row_digit_sum(row);
+    return 2'(sum % 7'd3);
   endfunction
 
   // macro index within a store: bank * 2 + (half xor word[0])
