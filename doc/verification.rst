@@ -1,0 +1,266 @@
+Narcissus-CDFA verification
+===========================
+
+The top-level testbench ``cdfa_tb`` drives ``cdfa`` only at its ports and checks every
+result against the reference model's cases. It was written from the specification and
+the interface document, without reference to the RTL. The design is instantiated once,
+as ``dut``, with its default parameters, and the bench uses no DPI, writes no file and
+reaches into no module of the design.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``cdfa_tb``
+     - Clocks, resets, case loading, run sequencing, frame and memory checks, figures
+   * - ``cdfa_tb_stream_source``
+     - Token and replay stream driver, with valid gaps, stall windows, per-frame release
+       and the rate counters
+   * - ``cdfa_tb_byte_monitor``
+     - Byte stream sink and checker, with ready gaps and stall windows
+   * - ``cdfa_tb_axi_memory``
+     - AXI4 subordinate holding the 3,072-row context memory, with random latency per
+       burst, ready and valid gaps, stall windows and SLVERR injection per set
+   * - ``cdfa_tb_apb_manager``
+     - APB4 manager, one access at a time, with a time-out
+   * - ``cdfa_tb_reset_checker``
+     - Port checks while ``rst_n`` is low and during the 256-cycle clear after it
+
+``clk`` runs at the period given by ``+period_ns`` (0.952 ns in sign-off). ``pclk``
+runs at 10 ns and starts 3.217 ns into the run, so its edges drift against ``clk``
+through every phase. The APB manager drives 1 ns after a ``pclk`` edge and samples
+``apb_pready`` at the falling edge. Streams and the AXI model drive and sample on
+``clk`` edges.
+
+Each run selects its case by ``+test=NAME``. ``+case=NAME`` replaces the case, and
+``+case_dir=PATH`` reads the case files from another folder.
+``+seed=N`` seeds every random choice (default 1). The last line of a run is
+``BENCH PASS`` or ``BENCH FAIL``, every error prints a line that starts with
+``BENCH ERROR`` and gives the reason, and a watchdog ends a run that has not finished
+after 0.4 ms of simulated time (0.8 ms for ``both_resets`` and ``backpressure``) with
+``BENCH FAIL``.
+
+Checks of every run
+-------------------
+
+Every run resets both domains, reads ``ID`` and ``PARAMS``, writes the case's register
+writes and ``IRQ_ENABLE`` bit 0, runs the case's loads (each one waited for through
+``STATUS``), and then offers the token stream continuously. The replay of frame N is
+offered once the bench has read frame N's decision, so that no decision can be
+overwritten before it is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Check
+   * - Bytes
+     - Every byte of every tile of each lane, in that lane's order, with its tile number
+       and with ``byt_tlast`` exactly on the last byte of each tile. Beat boundaries and
+       the order between lanes are free. ``byt_tkeep`` must be contiguous from bit 0,
+       and a beat must not change while it waits for ``byt_tready``.
+   * - Decisions
+     - After each ``IRQ_STATUS`` decision event, ``DECISION`` must name the frame and
+       match the expected primary, refresh, target, token error and header error, and
+       ``TOTAL_LO`` and ``TOTAL_HI`` must match the four expected totals. A total that
+       the case marks as not comparable (a set never loaded or saved) is skipped.
+   * - Context memory
+     - After the last byte, with ``STATUS`` showing no encode and no load, and the AXI
+       model idle, all 3,072 rows must equal the case's expected memory.
+   * - AXI protocol
+     - Bursts of 16 beats of 32 bytes, INCR, inside the memory, ``wstrb`` all ones,
+       ``wlast`` on the sixteenth beat, address and data held while waiting.
+   * - APB
+     - No access may end with ``apb_pslverr`` unless the run expects it, and no access
+       may take more than 200,000 ``pclk`` cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Drives
+     - Checks beyond every run's
+     - Findings
+   * - ``workload``
+     - workload
+     - Six frames of four to six tiles, streams offered every cycle, no backpressure
+     - Figures below, ``sweep_cycles`` equal to 768 x 64 / S, ``decision_cycles`` at
+       most 16
+     - 1, 2, 11
+   * - ``stall``
+     - stall
+     - Traffic that exceeds the count cache and the row cache
+     - Prints ``stall_token_rate`` and ``stall_lane_rate``
+     - 1, 2
+   * - ``refresh``
+     - refresh
+     - Four-tile frame with the update tile followed by another tile on lane 0, byte
+       stream ready 60% of cycles, a load of the target during the encode
+     - Saved context, load held until the save ends
+     - 3, second review 1, 3, 4
+   * - ``candidates``
+     - candidates
+     - A load of C3 answered with SLVERR before the case, a load of C0 during the sweep
+       of frame 3, a load of the refresh target during the encode of frame 0
+     - C3 stays not loaded, ``ERRORS`` bit 16 and ``IRQ_STATUS`` bit 3 set and cleared
+       by writes, the C0 load starts no earlier than the decision interrupt of frame 1
+       and ``STATUS`` shows it held, the target load starts after the save's last
+       response
+     - 4, second review 2, 3
+   * - ``framing``
+     - framing
+     - One-tile, three-tile and unequal-tile frames, a tile change on one row, a frame
+       ending on row 0, an empty frame, replay offered 85% of cycles
+     - As every run
+     - 6, 8, 9, second review 4
+   * - ``errors``
+     - errors
+     - Tokens in error of each kind, a header error, a saturating count
+     - ``ERRORS`` count against the tokens in error that the case's context map gives,
+       header error bit, no AXI error bit
+     - 4, 5
+   * - ``core_reset``
+     - reset
+     - ``rst_n`` alone for 8 ``pclk`` cycles while bytes flow, with a ``LOAD`` write
+       inside it, then every port in the first cycle after (a ``STATUS`` read, a header
+       and a replay beat on offer, the AXI model and byte sink ready), then ``rst_n``
+       alone in the middle of a load burst, then the whole case
+     - ``LOAD`` ends with ``apb_pslverr`` during the reset, no stream ready, byte valid
+       or AXI request from the fourth cycle of the reset, no stream ready within 256
+       cycles of its end, the AXI model keeps no burst
+     - 5, 7, 15, second review 5
+   * - ``apb_reset``
+     - reset
+     - ``presetn`` alone for 6 ``pclk`` cycles while frame 0 encodes and frame 1 is in
+       intake, then an ``ID`` read in the first cycle after
+     - ``ID`` correct, ``SET_BASE[0]`` and ``MAP[0]`` read as zero, and the case still
+       passes on the core's kept configuration image
+     - 7
+   * - ``both_resets``
+     - reset
+     - Twice: random traffic for 200 to 3,200 cycles, then both resets at their minimum
+       length with a random skew of 0 to 20 cycles. Then ``rst_n`` alone at its minimum
+       length, released at each ``clk`` cycle from 8 before to 71 after the start of a
+       ``MAP`` write and of a ``LOAD`` write. Then the whole case.
+     - ``tok_tready`` rises no earlier than 256 and no later than 4,000 cycles after each
+       release, the ``MAP`` write never fails, a ``LOAD`` either fails with
+       ``apb_pslverr`` and reads nothing or reads all 48 bursts once and sets its loaded
+       bit
+     - 5, 7, second review 6
+   * - ``backpressure``
+     - workload
+     - AXI latency of 20 to 200 cycles a burst, ready 35%, read valid 50%, write response
+       20%, a 700-cycle stall every 3,001 cycles, byte ready 40% with a 1,500-cycle stall
+       every 4,003 cycles, token valid 70% and replay valid 80% with stall windows
+     - As every run
+     - 2, 6, 9, second review 4
+
+Figures
+-------
+
+The workload run prints these lines. The sweep figures are read from the registers after
+the last frame, and the rates are counted at the ports over the whole case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Measurement
+   * - ``score_slices``
+     - ``PARAMS`` bits 7:0
+   * - ``sweep_cycles``
+     - ``SWEEP_CYCLES``
+   * - ``sweep_latency``
+     - ``SWEEP_LATENCY``
+   * - ``decision_cycles``
+     - ``DECISION_CYCLES``
+   * - ``token_rate``
+     - Twice the beats taken over the cycles in which a two-token beat is offered, from
+       beat 256 of each frame to its last beat, as the histogram's rate is defined.
+       Header beats and their waits are not counted.
+   * - ``lane_rate``
+     - For both lanes together, the replay tokens taken over the cycles in which a beat
+       with that lane's token is offered, from the first beat taken in each frame. The
+       wait of a frame's first beat for its encode to start is not counted.
+
+Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Covered by
+   * - 1 Histogram below two tokens a cycle
+     - ``workload`` (``token_rate``), ``stall``
+   * - 2 Lane below one symbol a cycle
+     - ``workload`` (``lane_rate``), ``stall``, ``backpressure``
+   * - 3 Refresh saved the wrong tile
+     - ``refresh``
+   * - 4 Decision could pick a forbidden or garbage set
+     - ``candidates``, ``errors``
+   * - 5 Histogram counted on top of power-up data
+     - ``core_reset``, ``both_resets``; the start from all ones belongs to gate
+       simulation
+   * - 6 Sweep could start before the last counts land
+     - ``framing`` (frame ending on row 0)
+   * - 7 Crossings lost track on a one-domain reset
+     - ``core_reset``, ``apb_reset``, ``both_resets``
+   * - 8 Replay framing could not carry common frames
+     - ``framing``
+   * - 9 Adapted rows leaked from one tile into the next
+     - ``framing``; ``backpressure`` repeats the workload's tile changes under stalls
+   * - 10 Register-to-register budget and the range loop
+     - Placed timing of the lane, not the bench
+   * - 11 ``sweep_cycles`` counted latency
+     - ``workload`` figures
+   * - 12 Utilization over the whole core
+     - Floorplan check, not the bench
+   * - 13 L1 channel over the keep-out
+     - Clock-tree report, not the bench
+   * - 14 Macro power counted twice
+     - IR-drop run, not the bench
+   * - 15 Gated registers missed the reset
+     - ``core_reset`` (lane 1 idle in the reset case's frames is not forced); the
+       four-state simulation covers the rest
+   * - Second review 1: update tile's rows kept until the refresh copy
+     - ``refresh``
+   * - Second review 2: refresh target named in the header, never the primary
+     - ``candidates`` (frames 2 and 4)
+   * - Second review 3: loads held during a sweep and during an encode
+     - ``candidates``, ``refresh``
+   * - Second review 4: queued write-back at a tile change
+     - ``framing``, ``refresh``, ``backpressure``
+   * - Second review 5: core reset during an AXI burst
+     - ``core_reset``
+   * - Second review 6: core reset at minimum length with a command in the crossing
+     - ``both_resets``
+
+Known gaps
+----------
+
+- The start state of the design is random only as far as traffic makes it. Starts from
+  all ones and from random flip-flop values are left to gate simulation.
+- The order of the two lanes' byte beats and the timing of ``apb_irq`` are not checked
+  beyond what the held-load checks use.
+- A load during an encode is checked only for the refresh target, not for the primary.
+- ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
+  streams' errors, because the specification does not say whether replay tokens in
+  error are counted.
+- A frame check that a reset of the run overtakes is not judged, and the frames of a
+  traffic phase that a reset ends are checked only up to the reset.
+- Write responses with SLVERR are never injected, so ``ERRORS`` bit 17 is unchecked.
+- The stall rates are printed but not held to a rate. The specification states its
+  stalling rates for one unit at a time, with ideal stores, and the stall case's
+  frames (240 beats) end before the histogram's measuring window opens, so the stall
+  run counts the token rate over whole frames.
