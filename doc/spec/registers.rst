@@ -75,10 +75,10 @@ configuration write and after every core reset.
      - RO
      - [7:0] cycles from the last product of the last sweep to its decision
 
-Every register resets to zero except ``ID`` and ``PARAMS``. ``STATUS``, ``DECISION``, ``ERRORS``, the totals and
-the sweep counters are copies in the APB domain of the core's status, renewed by the crossing a few
-``pclk`` cycles after the core's status changes. ``IRQ_STATUS`` bits are set by events
-that the crossing carries.
+Every register resets to zero except ``ID`` and ``PARAMS``. ``STATUS``, ``DECISION``,
+``ERRORS``, the totals and the sweep counters are copies in the APB domain of the core's
+status, renewed by the crossing within about 14 ``pclk`` cycles after the core's status
+changes. ``IRQ_STATUS`` bits are set by events that the crossing carries.
 
 A write to ``SET_BASE`` or ``MAP`` completes when the APB copy is written. If an image
 transfer is in flight it waits (``apb_pready`` low) until the transfer ends, so that the
@@ -86,3 +86,24 @@ image never changes while the core takes it. A write to ``LOAD`` needs the core:
 waits until the core has taken the command, and while the core is in reset it completes
 with ``apb_pslverr`` and is dropped. Software writes the context map only while no frame
 is in intake or encode.
+
+Every access takes at least two wait states, because the APB inputs are registered at
+the pins. The core has taken a ``LOAD`` command when the command has entered the core's
+side of the crossing. A held command waits there and shows as load held in ``STATUS``,
+and a second ``LOAD`` write waits until the context store has started the first. A
+``LOAD`` write with ``apb_pstrb[0]`` clear does nothing and completes without error.
+
+A write to ``ERRORS`` clears the token count when ``apb_pstrb[0]`` or ``apb_pstrb[1]``
+is set, and bits 18:16 when ``apb_pstrb[2]`` is set. A write of ones to ``IRQ_STATUS``
+with ``apb_pstrb[0]`` set clears those bits. An event that arrives in the cycle of a
+clearing write is kept. ``IRQ_STATUS`` bit 3 is set by every event that sets a field of
+``ERRORS``: tokens in error on either stream, an AXI read or write error, or a frame with
+a header error. Load done is set by every finished load, also one that ended in error,
+and save done by every finished refresh save.
+
+The core reports its status to the APB domain as described under Register crossing. During
+a core reset the copies keep their last values and ``STATUS`` bit 6 is set. After the
+reset the core sends its cleared status, so that ``STATUS`` bits 5:0 and 8,
+``DECISION``, the totals and the sweep counters read zero until the next decision.
+``ERRORS`` and ``IRQ_STATUS`` keep their bits. ``STATUS`` bit 7 is set from a
+configuration write until the core has acknowledged the image.
