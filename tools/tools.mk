@@ -1,0 +1,14 @@
+# command lines of synthesis, layout, simulation and equivalence checking
+THREADS ?= 6
+
+# synthesis: TOP FILELIST SDC OUTDIR, slow corner, LVT and SLVT
+SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# layout: one Tcl stage of flow/
+LAYOUT = laypnr -threads $(THREADS) -exit
+
+# simulation: four-state, from a file list
+SIM = poppy sim
+
+# equivalence: a job file written beside the netlist
+EQUIV = eqcheck --config
