@@ -1,0 +1,88 @@
+include tools/tools.mk
+
+TOP := cdfa
+BUILD ?= build/cdfa
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+TECH_LEF := build/platform/asap7_tech_7m.lef
+RTL_FILES := rtl/cdfa_pkg.sv $(filter-out rtl/cdfa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_LIST ?= $(BUILD)/synth/files.f
+SDC_FUNC := constraints/cdfa_func.sdc
+SDC_FILES := $(SDC_FUNC) constraints/cdfa_shift.sdc constraints/cdfa_common.sdc
+LOGS := $(BUILD)/logs
+IMAGE := doc/images/placed.png
+
+LAYOUT_ENV = CDFA_BUILD=$(BUILD) CDFA_TECH_LEF=$(TECH_LEF) CDFA_PLAN=$(BUILD)/floorplan/plan.tcl \
+             CDFA_NETLIST=$(BUILD)/synth/$(TOP).v CDFA_SDC=$(SDC_FUNC)
+
+.PHONY: all tech synth floorplan grid place picture check test early ci clean
+
+all: tech synth floorplan grid place picture check
+
+tech: $(TECH_LEF)
+
+$(TECH_LEF): scripts/derive_tech_lef.py scripts/check_tech_lef.py
+	mkdir -p $(dir $@)
+	python3 scripts/derive_tech_lef.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef $@
+	python3 scripts/check_tech_lef.py $@
+
+# synthesis
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/files.f: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	printf '%s\n' $(RTL_FILES) > $@
+
+$(BUILD)/synth/$(TOP).v: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+	mkdir -p $(dir $@) $(LOGS)
+	$(SYNTH) $(TOP) $(RTL_LIST) $(SDC_FUNC) $(dir $@) > $(LOGS)/synth.log 2>&1
+
+# floorplan, macros, pins, scan flops and taps
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+$(BUILD)/floorplan/plan.tcl: $(BUILD)/synth/$(TOP).v scripts/floorplan.py
+	python3 scripts/floorplan.py --netlist $< --lib-dir $(LIB_DIR) --out $(dir $@) $(PLAN_ARGS) > $(LOGS)/plan.log
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/plan.tcl $(TECH_LEF) flow/floorplan.tcl flow/setup.tcl flow/rc.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+
+# power grid
+grid: $(BUILD)/grid/$(TOP).odb
+
+$(BUILD)/grid/$(TOP).odb: $(BUILD)/floorplan/$(TOP).odb flow/grid.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/grid.tcl > $(LOGS)/grid.log 2>&1
+
+# global and detailed placement
+place: $(BUILD)/place/$(TOP).odb
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/grid/$(TOP).odb flow/place.tcl $(SDC_FILES)
+	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(LOGS)/place.log 2>&1
+
+picture: $(IMAGE)
+
+$(IMAGE): $(BUILD)/place/$(TOP).odb flow/picture.tcl
+	mkdir -p $(dir $@)
+	CDFA_TECH_LEF=$(TECH_LEF) CDFA_DEF=$(BUILD)/place/$(TOP).def CDFA_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+check: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --plan $(BUILD)/floorplan/plan.json \
+	    --tech-lef $(TECH_LEF)
+
+test: $(BUILD)/place/$(TOP).odb
+	python3 tests/flow/test_tech_lef.py
+	python3 tests/flow/test_check_floorplan.py
+
+early: $(BUILD)/place/$(TOP).odb
+	signoff run signoff/cdfa.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early
+
+# landing checks: sign-off's source checks, the flow as far as it goes, its own checks and the early run
+ci:
+	signoff run signoff/cdfa.toml --only lock,design,bench
+	$(MAKE) place check test early
+
+clean:
+	rm -rf $(BUILD) build/platform
+
+include checks.mk
+include flow/backend.mk
