@@ -1,5 +1,5 @@
 module cdfa #(
-  parameter int SCORE_SLICES = 32
+  parameter int SCORE_SLICES = 8
 ) (
   input  logic         clk,
   input  logic         pclk,
@@ -262,6 +262,7 @@ module cdfa #(
   cdfa_histogram u_histogram (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .in_valid             (mapped_valid),
     .in_ready             (mapped_ready),
     .in_header            (mapped_header),
@@ -607,6 +608,7 @@ module cdfa #(
   cdfa_replay_in u_replay_in (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .cfg_map         (cfg_map),
     .enc_start       (enc_start),
     .enc_accept      (enc_accept),
@@ -801,6 +803,7 @@ module cdfa #(
   cdfa_context_store u_context_store (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .cfg_set_base          (cfg_set_base),
     .load_valid            (load_valid),
     .load_set              (load_set),

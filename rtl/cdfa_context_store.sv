@@ -1,8 +1,9 @@
 module cdfa_context_store #(
-  parameter int REFRESH_DEPTH = 4
+  parameter int REFRESH_DEPTH = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic [3:0][31:0]     cfg_set_base,
 
   input  logic                 load_valid,
@@ -181,10 +182,17 @@ module cdfa_context_store #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (cs_req_grant[lane] & cs_req_write[lane]) begin
-        slot_wdata[lane] <= cs_req_wdata[lane];
-      end
+    logic wdata_clk;
+
+    cdfa_clock_gate u_wdata_gate (
+      .clk         (clk),
+      .enable      (rst | (cs_req_grant[lane] & cs_req_write[lane])),
+      .test_enable (scan_en),
+      .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      slot_wdata[lane] <= cs_req_wdata[lane];
     end
 
     always_ff @(posedge clk) begin
@@ -298,10 +306,17 @@ module cdfa_context_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_free & issue & issue_write) begin
-      request_wdata <= issue_wdata;
-    end
+  logic request_wdata_clk;
+
+  cdfa_clock_gate u_request_wdata_gate (
+    .clk         (clk),
+    .enable      (rst | (request_free & issue & issue_write)),
+    .test_enable (scan_en),
+    .gated_clk   (request_wdata_clk)
+  );
+
+  always_ff @(posedge request_wdata_clk) begin
+    request_wdata <= issue_wdata;
   end
 
   // response tags, two cycles behind the grant
@@ -328,10 +343,17 @@ module cdfa_context_store #(
     tag2_store <= tag1_store;
   end
 
-  always_ff @(posedge clk) begin
-    if (tag2_valid) begin
-      response_data <= c_rsp_data[tag2_store];
-    end
+  logic response_clk;
+
+  cdfa_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (rst | tag2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= c_rsp_data[tag2_store];
   end
 
   // port 0 of a candidate store always wins, so read data follow the grant by two cycles
@@ -421,9 +443,18 @@ module cdfa_context_store #(
   assign buffer_push = response_refresh;
   assign buffer_pop = (buffer_count != '0) & (head_written | issue_refresh_write) & (head_sent | sv_fire);
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data[buffer_write] <= {16'h0000, response_data[239:0]};
+  for (genvar row = 0; row < REFRESH_DEPTH; row++) begin : g_buffer
+    logic row_clk;
+
+    cdfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (buffer_push & (buffer_write == POINTER_BITS'(row)))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      buffer_data[row] <= {16'h0000, response_data[239:0]};
     end
   end
 

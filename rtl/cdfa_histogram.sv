@@ -1,12 +1,13 @@
 module cdfa_histogram
   import cdfa_pkg::*;
 #(
-  parameter int ENTRIES = 16,
+  parameter int ENTRIES = 12,
   parameter int QUEUE_DEPTH = 4,
   parameter int FREE_RESERVE = 4
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   in_valid,
   output logic                   in_ready,
@@ -57,7 +58,6 @@ module cdfa_histogram
   input  logic [255:0]           h1_rsp_data
 );
 
-  localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int QPTR_BITS = $clog2(QUEUE_DEPTH);
   localparam int KEY_BITS = 12;
 
@@ -81,18 +81,18 @@ module cdfa_histogram
     logic [9:0] row;
     logic       half;
     logic [2:0] macro;
-    logic [INDEX_BITS-1:0] entry;
+    logic [ENTRIES-1:0] entry;
   } read_t;
 
-  function automatic logic [INDEX_BITS-1:0] first_index(input logic [ENTRIES-1:0] vector);
-    logic [INDEX_BITS-1:0] index;
-    index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (vector[e]) begin
-        index = INDEX_BITS'(e);
-      end
+  function automatic logic [ENTRIES-1:0] first_hot(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] hot;
+    logic               seen;
+    seen = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      hot[e] = vector[e] & ~seen;
+      seen = seen | vector[e];
     end
-    return index;
+    return hot;
   endfunction
 
   function automatic logic [15:0] add_saturate(input logic [15:0] count, input logic [15:0] addend);
@@ -130,9 +130,18 @@ module cdfa_histogram
     queue_in.header_error = header_error;
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write_ptr] <= queue_in;
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue_slot
+    logic slot_clk;
+
+    cdfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (queue_push & (queue_write_ptr == QPTR_BITS'(slot)))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue[slot] <= queue_in;
     end
   end
 
@@ -190,7 +199,7 @@ module cdfa_histogram
   logic [ENTRIES-1:0]              free_preferred;
   logic [ENTRIES-1:0]              free_any;
   logic                            alloc_go;
-  logic [INDEX_BITS-1:0]           alloc_index;
+  logic [ENTRIES-1:0]              alloc_hot;
   logic                            header_go;
   logic                            header_close;
   logic                            frame_active;
@@ -200,10 +209,12 @@ module cdfa_histogram
   // update stage
   logic                            update_valid;
   logic [1:0]                      update_tokens;
-  logic [1:0][INDEX_BITS-1:0]      update_entry;
-  logic [1:0][2:0]                 update_lane;
+  logic [1:0][ENTRIES-1:0]         update_entry;
+  logic [1:0][ENTRIES-1:0]         update_source;
+  logic [1:0][7:0]                 update_lane;
   logic                            update_go;
   logic [ENTRIES-1:0]              update_ref;
+  logic [ENTRIES-1:0]              clear_entry;
 
   // read queue and fill
   read_t                           read_queue [2];
@@ -214,12 +225,14 @@ module cdfa_histogram
   logic                            read_grant;
   logic                            fill_stage1_valid;
   logic                            fill_stage1_set;
-  logic [INDEX_BITS-1:0]           fill_stage1_entry;
+  logic [ENTRIES-1:0]              fill_stage1_entry;
   logic                            fill_valid;
   logic                            fill_set;
-  logic [INDEX_BITS-1:0]           fill_entry;
+  logic [ENTRIES-1:0]              fill_entry;
   logic [7:0][15:0]                fill_data;
   logic [7:0][15:0]                fill_sum;
+  logic [ENTRIES-1:0]              word_select;
+  logic [7:0][15:0]                word_read;
 
   // write-back
   logic                            writeback_valid;
@@ -227,14 +240,14 @@ module cdfa_histogram
   logic [9:0]                      writeback_row;
   logic                            writeback_half;
   logic [2:0]                      writeback_macro;
-  logic [INDEX_BITS-1:0]           writeback_entry;
+  logic [ENTRIES-1:0]              writeback_entry;
   logic                            writeback_blocked;
   logic                            writeback_grant;
   logic [ENTRIES-1:0]              clean_candidate;
   logic [ENTRIES-1:0]              flush_candidate;
   logic [ENTRIES-1:0]              old_candidate;
   logic                            clean_go;
-  logic [INDEX_BITS-1:0]           clean_index;
+  logic [ENTRIES-1:0]              clean_hot;
   logic                            free_low;
   logic [1:0]                      flushing;
   logic                            flush_older;
@@ -281,12 +294,12 @@ module cdfa_histogram
     for (int e = 0; e < ENTRIES; e++) begin
       logic clean;
       clean = entry_valid[e] & ~entry_dirty[e] & ~entry_pending[e]
-            & ~(writeback_valid & (writeback_entry == INDEX_BITS'(e)));
+            & ~(writeback_valid & writeback_entry[e]);
       alloc_blocked[e] = hit[0][e] | hit[1][e] | update_ref[e];
       free_preferred[e] = (~entry_valid[e] | (clean & ~entry_used[e])) & ~alloc_blocked[e];
       free_any[e] = (~entry_valid[e] | clean) & ~alloc_blocked[e];
     end
-    alloc_index = (|free_preferred) ? first_index(free_preferred) : first_index(free_any);
+    alloc_hot = (|free_preferred) ? first_hot(free_preferred) : first_hot(free_any);
     alloc_go = lookup_valid & need_alloc & (|free_any) & (read_count != 2'd2);
   end
 
@@ -381,17 +394,24 @@ module cdfa_histogram
     if (rst) begin
       update_valid <= 1'b0;
       update_tokens <= '0;
-    end else if (~update_valid | update_go) begin
-      update_valid <= lookup_advance & ~lookup.header;
-      update_tokens <= lookup_tokens & {2{lookup_advance & ~lookup.header}};
+      clear_entry <= '0;
+    end else begin
+      if (~update_valid | update_go) begin
+        update_valid <= lookup_advance & ~lookup.header;
+        update_tokens <= lookup_tokens & {2{lookup_advance & ~lookup.header}};
+      end
+      clear_entry <= alloc_go ? alloc_hot : '0;
     end
   end
 
+  // A token on a word allocated by its own beat reads zero, because the entry is
+  // cleared only in the cycle after the allocation, while the token updates it.
   always_ff @(posedge clk) begin
     if (lookup_advance & ~lookup.header & (~update_valid | update_go)) begin
       for (int i = 0; i < 2; i++) begin
-        update_entry[i] <= hit_any[i] ? first_index(hit[i]) : alloc_index;
-        update_lane[i] <= lookup.sym[i][2:0];
+        update_entry[i] <= hit_any[i] ? hit[i] : alloc_hot;
+        update_source[i] <= hit_any[i] ? hit[i] : '0;
+        update_lane[i] <= 8'b1 << lookup.sym[i][2:0];
       end
     end
   end
@@ -399,8 +419,8 @@ module cdfa_histogram
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       update_ref[e] = update_valid
-                    & ((update_tokens[0] & (update_entry[0] == INDEX_BITS'(e)))
-                     | (update_tokens[1] & (update_entry[1] == INDEX_BITS'(e))));
+                    & ((update_tokens[0] & update_entry[0][e])
+                     | (update_tokens[1] & update_entry[1][e]));
     end
   end
 
@@ -415,7 +435,13 @@ module cdfa_histogram
     same_count = (update_entry[0] == update_entry[1]) & (update_lane[0] == update_lane[1])
                & (&update_tokens);
     for (int i = 0; i < 2; i++) begin
-      update_old[i] = entry_count[update_entry[i]][update_lane[i]];
+      update_old[i] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int c = 0; c < 8; c++) begin
+          update_old[i] = update_old[i]
+                        | (entry_count[e][c] & {16{update_source[i][e] & update_lane[i][c]}});
+        end
+      end
     end
     update_new[0] = add_saturate(update_old[0], same_count ? 16'd2 : 16'd1);
     update_new[1] = add_saturate(update_old[1], 16'd1);
@@ -428,43 +454,68 @@ module cdfa_histogram
   // stage never waits for a fill
   assign fill_data = fill_set ? h1_rsp_data[127:0] : h0_rsp_data[127:0];
 
+  // one word read for the fill and the write-back, which never share a cycle
+  always_comb begin
+    word_select = fill_valid ? fill_entry : writeback_entry;
+    word_read = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      word_read = word_read | (entry_count[e] & {128{word_select[e]}});
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic [1:0]  fill_increment;
       logic [17:0] sum;
       fill_increment = '0;
-      if (update_write[0] & (update_entry[0] == fill_entry) & (update_lane[0] == 3'(c))) begin
+      if (update_write[0] & (|(update_entry[0] & fill_entry)) & update_lane[0][c]) begin
         fill_increment = same_count ? 2'd2 : 2'd1;
       end
-      if (update_write[1] & (update_entry[1] == fill_entry) & (update_lane[1] == 3'(c))) begin
+      if (update_write[1] & (|(update_entry[1] & fill_entry)) & update_lane[1][c]) begin
         fill_increment = fill_increment + 2'd1;
       end
-      sum = 18'(fill_data[c]) + 18'(entry_count[fill_entry][c]) + 18'(fill_increment);
+      sum = 18'(fill_data[c]) + 18'(word_read[c]) + 18'(fill_increment);
       fill_sum[c] = (sum > 18'd65535) ? 16'hFFFF : sum[15:0];
     end
   end
 
-  // count words
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int c = 0; c < 8; c++) begin
-        if (alloc_go & (alloc_index == INDEX_BITS'(e))) begin
-          entry_count[e][c] <= '0;
-        end else if (fill_valid & (fill_entry == INDEX_BITS'(e))) begin
-          entry_count[e][c] <= fill_sum[c];
-        end else if (update_write[0] & (update_entry[0] == INDEX_BITS'(e)) & (update_lane[0] == 3'(c))) begin
-          entry_count[e][c] <= update_new[0];
-        end else if (update_write[1] & (update_entry[1] == INDEX_BITS'(e)) & (update_lane[1] == 3'(c))) begin
-          entry_count[e][c] <= update_new[1];
-        end
+  // count words, one clock gate for each count
+  // An enabled count with no source selected loads zero, which clears an entry.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_fill;
+
+    assign entry_fill = fill_valid & fill_entry[e];
+
+    for (genvar c = 0; c < 8; c++) begin : g_count
+      logic        count_clk;
+      logic [1:0]  count_update;
+      logic [15:0] count_next;
+
+      assign count_update[0] = update_write[0] & update_entry[0][e] & update_lane[0][c] & ~entry_fill;
+      assign count_update[1] = update_write[1] & update_entry[1][e] & update_lane[1][c] & ~entry_fill;
+      assign count_next = (fill_sum[c] & {16{entry_fill}})
+                        | (update_new[0] & {16{count_update[0]}})
+                        | (update_new[1] & {16{count_update[1]}});
+
+      cdfa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst | clear_entry[e] | entry_fill | (|count_update)),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        entry_count[e][c] <= count_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_go) begin
-      entry_key[alloc_index] <= alloc_key;
-      entry_macro[alloc_index] <= alloc_macro;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_go & alloc_hot[e]) begin
+        entry_key[e] <= alloc_key;
+        entry_macro[e] <= alloc_macro;
+      end
     end
   end
 
@@ -494,20 +545,20 @@ module cdfa_histogram
         if (settle_go & (entry_set[e] == settle_set)) begin
           entry_valid[e] <= 1'b0;
         end
-        if (writeback_grant & (writeback_entry == INDEX_BITS'(e))) begin
+        if (writeback_grant & writeback_entry[e]) begin
           entry_dirty[e] <= 1'b0;
         end
-        if (update_write[0] & (update_entry[0] == INDEX_BITS'(e))) begin
+        if (update_write[0] & update_entry[0][e]) begin
           entry_dirty[e] <= 1'b1;
         end
-        if (update_write[1] & (update_entry[1] == INDEX_BITS'(e))) begin
+        if (update_write[1] & update_entry[1][e]) begin
           entry_dirty[e] <= 1'b1;
         end
-        if (fill_valid & (fill_entry == INDEX_BITS'(e))) begin
+        if (fill_valid & fill_entry[e]) begin
           entry_pending[e] <= 1'b0;
           entry_dirty[e] <= 1'b1;
         end
-        if (alloc_go & (alloc_index == INDEX_BITS'(e))) begin
+        if (alloc_go & alloc_hot[e]) begin
           entry_valid[e] <= 1'b1;
           entry_pending[e] <= 1'b1;
           entry_dirty[e] <= 1'b0;
@@ -524,7 +575,7 @@ module cdfa_histogram
   always_ff @(posedge clk) begin
     if (alloc_go) begin
       read_queue[read_write_ptr] <= '{set: alloc_key[KEY_BITS-1], row: alloc_key[10:1],
-                                      half: alloc_key[0], macro: alloc_macro, entry: alloc_index};
+                                      half: alloc_key[0], macro: alloc_macro, entry: alloc_hot};
     end
   end
 
@@ -559,23 +610,25 @@ module cdfa_histogram
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       clean_candidate[e] = entry_valid[e] & entry_dirty[e] & ~entry_pending[e]
-                         & ~(writeback_valid & (writeback_entry == INDEX_BITS'(e)));
+                         & ~(writeback_valid & writeback_entry[e]);
       flush_candidate[e] = clean_candidate[e] & flushing[entry_set[e]];
       old_candidate[e] = clean_candidate[e] & ~entry_used[e];
     end
     if (|flush_candidate) begin
-      clean_index = first_index(flush_candidate);
+      clean_hot = first_hot(flush_candidate);
     end else if (|old_candidate) begin
-      clean_index = first_index(old_candidate);
+      clean_hot = first_hot(old_candidate);
     end else begin
-      clean_index = first_index(clean_candidate);
+      clean_hot = first_hot(clean_candidate);
     end
     clean_go = (~writeback_valid | writeback_grant) & ((|flush_candidate) | (free_low & (|clean_candidate)));
   end
 
-  // hold the write while the read port uses the same macro of the same store
-  assign writeback_blocked = (read_count != '0) & (read_head.set == writeback_set)
-                           & (read_head.macro == writeback_macro);
+  // The write is held while the read port uses the same macro of the same store, and
+  // in a fill cycle, which takes the word read of the entries.
+  assign writeback_blocked = fill_valid
+                           | ((read_count != '0) & (read_head.set == writeback_set)
+                              & (read_head.macro == writeback_macro));
   assign writeback_grant = writeback_valid & ~writeback_blocked
                          & (writeback_set ? h1_req_grant[0] : h0_req_grant[0]);
 
@@ -591,11 +644,19 @@ module cdfa_histogram
 
   always_ff @(posedge clk) begin
     if (clean_go) begin
-      writeback_entry <= clean_index;
-      writeback_set <= entry_set[clean_index];
-      writeback_row <= entry_key[clean_index][10:1];
-      writeback_half <= entry_key[clean_index][0];
-      writeback_macro <= entry_macro[clean_index];
+      logic [KEY_BITS-1:0] key;
+      logic [2:0]          macro;
+      key = '0;
+      macro = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        key = key | (entry_key[e] & {KEY_BITS{clean_hot[e]}});
+        macro = macro | (entry_macro[e] & {3{clean_hot[e]}});
+      end
+      writeback_entry <= clean_hot;
+      writeback_set <= key[KEY_BITS-1];
+      writeback_row <= key[10:1];
+      writeback_half <= key[0];
+      writeback_macro <= macro;
     end
   end
 
@@ -603,14 +664,14 @@ module cdfa_histogram
     if (rst) begin
       free_low <= 1'b0;
     end else begin
-      logic [INDEX_BITS:0] free_count;
+      logic [$clog2(ENTRIES):0] free_count;
       free_count = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         logic free;
         free = ~entry_valid[e] | ~(entry_dirty[e] | entry_pending[e]);
-        free_count = free_count + (INDEX_BITS+1)'(free);
+        free_count = free_count + ($clog2(ENTRIES)+1)'(free);
       end
-      free_low <= free_count < (INDEX_BITS+1)'(FREE_RESERVE);
+      free_low <= free_count < ($clog2(ENTRIES)+1)'(FREE_RESERVE);
     end
   end
 
@@ -667,8 +728,8 @@ module cdfa_histogram
     h1_req_halves[1] = {read_head.half, ~read_head.half};
     h0_req_write = 2'b01;
     h1_req_write = 2'b01;
-    h0_req_wdata[0] = {128'd0, entry_count[writeback_entry]};
-    h1_req_wdata[0] = {128'd0, entry_count[writeback_entry]};
+    h0_req_wdata[0] = {128'd0, word_read};
+    h1_req_wdata[0] = {128'd0, word_read};
     h0_req_wdata[1] = '0;
     h1_req_wdata[1] = '0;
   end
@@ -678,7 +739,7 @@ module cdfa_histogram
     if (~rst) begin
       assert (~fill_valid | (fill_set ? h1_rsp_valid : h0_rsp_valid))
         else $error("histogram fill without read data");
-      assert (~(alloc_go & update_ref[alloc_index]))
+      assert (~(alloc_go & (|(update_ref & alloc_hot))))
         else $error("histogram allocated an entry in use");
     end
   end

@@ -1,9 +1,10 @@
 module cdfa_replay_in #(
   parameter int BEAT_DEPTH = 4,
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 10
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [15:0][31:0] cfg_map,
   input  logic              enc_start,
   input  logic              enc_accept,
@@ -85,9 +86,18 @@ module cdfa_replay_in #(
   assign beat_valid = beat_count != '0;
   assign beat_pop = beat_valid & beat_ready;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      beat_queue[beat_write] <= capture_beat;
+  for (genvar slot = 0; slot < BEAT_DEPTH; slot++) begin : g_beat_slot
+    logic slot_clk;
+
+    cdfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (capture_valid & (beat_write == BEAT_POINTER_BITS'(slot)))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat_queue[slot] <= capture_beat;
     end
   end
 
@@ -252,9 +262,18 @@ module cdfa_replay_in #(
     assign lane_end[lane] = head[20];
     assign lane_tile[lane] = head[28:21];
 
-    always_ff @(posedge clk) begin
-      if (stage_second_valid[lane]) begin
-        queue[queue_write] <= stage_second[lane];
+    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+      logic slot_clk;
+
+      cdfa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst | (stage_second_valid[lane] & (queue_write == QUEUE_POINTER_BITS'(slot)))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        queue[slot] <= stage_second[lane];
       end
     end
 
@@ -265,10 +284,10 @@ module cdfa_replay_in #(
         queue_count <= '0;
       end else begin
         if (stage_second_valid[lane]) begin
-          queue_write <= queue_write + 1'b1;
+          queue_write <= (queue_write == QUEUE_POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
         end
         if (pop[lane]) begin
-          queue_read <= queue_read + 1'b1;
+          queue_read <= (queue_read == QUEUE_POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
         end
         queue_count <= queue_count + USED_BITS'(stage_second_valid[lane]) - USED_BITS'(pop[lane]);
       end

@@ -23,21 +23,40 @@ module cdfa_store
 
   localparam int MACROS = 6;
 
+  // The bank is row mod 3, summed over bit pairs, and the word parity is row[0] xor
+  // bank[0], because row = 3 word + bank. Both are far shallower than the word itself,
+  // so the macro selects do not wait for the division.
+  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  function automatic logic [1:0] row_mod3(input logic [ROW_BITS-1:0] row);
+    logic [4:0][1:0] pair;
+    for (int k = 0; k < 5; k++) begin
+      pair[k] = (row[2*k +: 2] == 2'd3) ? 2'd0 : row[2*k +: 2];
+    end
+    return add_mod3(add_mod3(add_mod3(pair[0], pair[1]), add_mod3(pair[2], pair[3])), pair[4]);
+  endfunction
+
   // row mapping per port
   logic [NPORTS-1:0][WORD_BITS-1:0] word;
   logic [NPORTS-1:0][1:0]           bank;
+  logic [NPORTS-1:0]                odd;
   logic [NPORTS-1:0][MACROS-1:0]    uses;
   logic [NPORTS-1:0][1:0][HALF_BITS-1:0] position_data;
 
   always_comb begin
     for (int p = 0; p < NPORTS; p++) begin
       word[p] = row_word(req_row[p]);
-      bank[p] = row_bank(req_row[p]);
+      bank[p] = row_mod3(req_row[p]);
+      odd[p] = req_row[p][0] ^ bank[p][0];
       for (int m = 0; m < MACROS; m++) begin
-        uses[p][m] = req_valid[p] && (bank[p] == 2'(m / 2)) && req_halves[p][(m % 2) ^ int'(word[p][0])];
+        uses[p][m] = req_valid[p] && (bank[p] == 2'(m / 2)) && req_halves[p][(m % 2) ^ int'(odd[p])];
       end
       for (int q = 0; q < 2; q++) begin
-        if (WIDE[p] && (q[0] ^ word[p][0])) begin
+        if (WIDE[p] && (q[0] ^ odd[p])) begin
           position_data[p][q] = req_wdata[p][2*HALF_BITS-1:HALF_BITS];
         end else begin
           position_data[p][q] = req_wdata[p][HALF_BITS-1:0];
@@ -49,6 +68,7 @@ module cdfa_store
   // fixed priority, port 0 highest, init ahead of every port
   logic [NPORTS-1:0][MACROS-1:0] taken;
   logic [NPORTS-1:0][MACROS-1:0] select;
+  logic [NPORTS-1:0][MACROS-1:0] owner;
 
   always_comb begin
     for (int p = 0; p < NPORTS; p++) begin
@@ -59,10 +79,14 @@ module cdfa_store
       end
       req_grant[p] = req_valid[p] && !init_valid && !rst && ((taken[p] & uses[p]) == '0);
       select[p] = req_grant[p] ? uses[p] : '0;
+      owner[p] = uses[p] & ~taken[p];
     end
   end
 
   // macro inputs
+  // Address and write data follow the first port that uses the macro, which is the
+  // only port that can hold it, so the wide selects wait for no grant. The enables
+  // take the grants.
   logic [MACROS-1:0]                 macro_ce;
   logic [MACROS-1:0]                 macro_we;
   logic [MACROS-1:0][WORD_BITS-1:0]  macro_addr;
@@ -76,12 +100,11 @@ module cdfa_store
       macro_addr[m] = init_valid ? init_word : '0;
       macro_wdata[m] = '0;
       for (int p = 0; p < NPORTS; p++) begin
-        if (select[p][m]) begin
-          macro_ce[m] = 1'b1;
-          macro_we[m] = macro_we[m] | req_write[p];
-          macro_addr[m] = macro_addr[m] | word[p];
-          macro_wdata[m] = macro_wdata[m] | (req_write[p] ? position_data[p][m % 2] : '0);
-        end
+        macro_ce[m] = macro_ce[m] | select[p][m];
+        macro_we[m] = macro_we[m] | (select[p][m] & req_write[p]);
+        macro_addr[m] = macro_addr[m] | (word[p] & {WORD_BITS{owner[p][m] & !init_valid}});
+        macro_wdata[m] = macro_wdata[m]
+                       | (position_data[p][m % 2] & {HALF_BITS{owner[p][m] & req_write[p] & !init_valid}});
       end
     end
   end
@@ -142,6 +165,16 @@ module cdfa_store
           rsp_data[p][HALF_BITS-1:0] <= read_position[p][read_half[p] ^ read_word0[p]];
           rsp_data[p][2*HALF_BITS-1:HALF_BITS] <= '0;
         end
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NPORTS; p++) begin
+      if (~rst & req_valid[p]) begin
+        assert ((bank[p] == row_bank(req_row[p])) && (odd[p] == word[p][0]))
+          else $error("store row mapping differs from the package");
       end
     end
   end

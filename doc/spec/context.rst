@@ -45,14 +45,15 @@ Refresh copy and save
 ``refresh_start`` starts the save (``sv_start``, with ``sv_base`` taken from
 ``cfg_set_base`` of the target) and the copy. For every row in order, the row is read
 from the target if its touched bit is set and from the primary otherwise. Slot 15
-(bits 255:240) of the returned row is cleared, and the row enters a four-row buffer.
+(bits 255:240) of the returned row is cleared, and the row enters a two-row buffer.
 From the head of the buffer the row is written to the target row and offered to the
 save on ``sv_valid``. The head leaves when both have happened. Reads are issued only
-while the rows in flight and in the buffer number fewer than four.
+while the rows in flight and in the buffer number fewer than two.
 
 Each row takes two issue cycles, one read and one write, so the copy needs at least
-1,536 cycles. The unit testbench measured 1,549 cycles with the AXI write channel ready
-three cycles in four. ``refresh_done`` pulses once every row has been written to the
+1,536 cycles. With two rows in the buffer the read latency is not covered, and the
+unit testbench measured 2,696 cycles with the AXI write channel ready three cycles in
+four. The refresh runs once a frame, so the buffer is kept small. ``refresh_done`` pulses once every row has been written to the
 target and ``sv_done`` has been seen, and the target's loaded bit is set then.
 
 Loads
@@ -108,6 +109,10 @@ Rows are 256 bits, slot 0 in bits 15:0. Pulses are one cycle long.
      - in
      - 1, 1
      - Core clock and reset
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift, test enable of the clock gates
    * - ``cfg_set_base``
      - in
      - 4 x 32
@@ -205,8 +210,13 @@ Rows are 256 bits, slot 0 in bits 15:0. Pulses are one cycle long.
      - 1, 1
      - Pulse after the last write response, with the error flag
 
-The parameter ``REFRESH_DEPTH`` (4) sets the rows of the refresh buffer. At 2 and 3
-rows the copy took 2,696 and 1,924 cycles in the unit testbench.
+The parameter ``REFRESH_DEPTH`` (2) sets the rows of the refresh buffer. At 3 and 4
+rows the copy took 1,924 and 1,549 cycles in the unit testbench.
+
+The wide registers load through clock gates (``cdfa_clock_gate``) instead of hold
+multiplexers: each lane's write data, the request write data, the response register
+and each refresh buffer row. Every gate is enabled by its load condition and by
+``rst``, and ``scan_en`` is its test enable.
 
 AXI manager
 ~~~~~~~~~~~
@@ -287,7 +297,7 @@ these stages:
      - Each lane's token, two register stages toward the L channels
    * - Lane queue
      - Beside each lane
-     - ``QUEUE_DEPTH`` (16) tokens of 29 bits
+     - ``QUEUE_DEPTH`` (10) tokens of 29 bits
 
 ``rpl_tready`` is a register. It is high only while ``enc_accept`` is high, the frame
 window is open and the beat queue can take a beat in the next cycle. The window opens
@@ -300,9 +310,15 @@ A token in error is dropped there and counted on ``error_count_inc`` (bit i for 
 a pulse a cycle later). A lane's room is counted at the mapper: a token counts from its
 departure until its pop by the lane has come back through two return registers, so a
 lane queue can never overflow. The round trip is five cycles, so at one token a cycle
-per lane a queue holds up to eleven tokens beyond the round trip. A beat waits only
-when one of its lanes has been stalled for about eleven cycles, and a lane without a
+per lane a queue holds up to five tokens beyond the round trip. A beat waits only
+when one of its lanes has been stalled for about five cycles, and a lane without a
 token in the waiting beat is never stopped by the other lane's queue until then.
+Traffic at the full rate does not stall a lane, so both lanes then take a token every
+cycle.
+
+The beat queue slots and the lane queue slots load through clock gates
+(``cdfa_clock_gate``), one for each slot, enabled by the slot's write and by ``rst``,
+with ``scan_en`` as the test enable.
 
 ``replay_end`` pulses once after the frame's last beat has left the mapper and every
 token of the frame has been taken by its lane. A frame control that waits for
@@ -319,6 +335,10 @@ token of the frame has been taken by its lane. A frame control that waits for
      - in
      - 1, 1
      - Core clock and reset
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift, test enable of the clock gates
    * - ``cfg_map``
      - in
      - 16 x 32

@@ -121,7 +121,7 @@ Histogram pipeline
 ~~~~~~~~~~~~~~~~~~
 
 A count word is half a row of one set: eight 16-bit counts, 128 bits, named by the set,
-the row and the half (symbol bit 3). The histogram unit keeps 16 count words in flops
+the row and the half (symbol bit 3). The histogram unit keeps 12 count words in flops
 and passes each beat through four steps.
 
 Input queue
@@ -129,7 +129,7 @@ Input queue
    is a flop and falls only when the queue is full.
 
 Lookup
-   Both tokens' words are compared with the 16 entries. A token whose word is held,
+   Both tokens' words are compared with the 12 entries. A token whose word is held,
    also while its read is in flight, is a hit. For a missing word an entry is
    allocated, its counts set to zero and a read of the word queued, and the beat moves
    on in the same cycle. A beat with two different missing words allocates one a cycle
@@ -143,6 +143,10 @@ Fill
    Two cycles after the read is granted, the word read from the store is added to the
    entry, together with any token of the update stage on that entry in the same cycle.
 
+An allocated entry is cleared in the cycle after its allocation. A token of the beat
+that allocated the word reads zero instead of the entry, so it needs no forwarding from
+the clear.
+
 An entry is valid, pending (read not yet returned), dirty (counts newer than the
 store), or clean. Because an entry starts from zero and the fill adds the stored word,
 the tokens that arrive while the read is in flight are never lost, and the sum
@@ -151,9 +155,10 @@ saturates as a count would.
 Cache size and replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cache holds 16 words, which covers the coefficient contexts of a transform block
-(a rotation of 12 rows with small alphabets uses 12 words) with room for the words of
-the frame before while they are written back. An entry is allocated only when it is
+The cache holds 12 words, which covers the coefficient contexts of a transform block
+(a rotation of 12 rows with small alphabets uses 12 words). Words of the frame before
+that are still being written back then cost reads at the start of a frame, which the
+rate window of the bench excludes. An entry is allocated only when it is
 invalid or clean, not pending, not being written back and not used by a token in the
 lookup or update stage. Invalid entries and clean entries not used recently are taken
 first. The recently-used bit of an entry is set when a token uses it, and all are
@@ -166,15 +171,21 @@ counts in the cycle of the grant, and the entry turns clean then, unless a token
 updates it in that same cycle, in which case it stays dirty and is written once more.
 The entry cannot be allocated to another word until the write is granted, so a read of
 the word can never pass its own write. The write is not requested in a cycle in which
-the read port of the same store asks for the same macro.
+the read port of the same store asks for the same macro, nor in a fill cycle. The fill
+and the write data share one 128-bit read of the entries, so a miss and a write-back
+together take two cycles of it.
 
 Reads wait in a queue of two on port 1, one is issued a cycle, and at most one miss is
 allocated a cycle.
 
-The 16 entries hold 2,048 count flops, and with the multiplexers that read and write
-them the unit synthesizes to about 20,400 cells at the slow corner, 2,822 of them flops.
-The entry count is the parameter ``ENTRIES``. With 12 entries the unit takes about
-16,200 cells, and the class of 16 words in one bank then falls below full rate.
+Every count has its own clock gate (``cdfa_clock_gate``), enabled by the clear, the
+fill or an update of that count and by ``rst``, with ``scan_en`` as the test enable. A
+gated count loads the AND-OR of the fill sum and the two update sums, each with its
+select, and loads zero when no select is set, which is the clear. The four input queue
+slots are gated in the same way. The 12 entries hold 1,536 count flops, and the unit
+synthesizes to about 12,500 cells at the slow corner, 2,336 of them flops. The entry
+count is the parameter ``ENTRIES``. With 16 entries the class of 16 words in one bank
+runs at full rate.
 
 Merge rules
 ~~~~~~~~~~~
@@ -183,6 +194,7 @@ Merge rules
   dirty, clean or being written back.
 - Two tokens of one beat on the same word share one entry and one read, and on the same
   count add two.
+- A token on the word that its own beat allocated adds to zero.
 - A token on an entry that is filled in the same cycle is added in the fill.
 - Back-to-back beats on one count read the count that the previous beat wrote, because
   the update stage reads and writes the count flops in one cycle.
@@ -209,7 +221,8 @@ Special cases:
 - Token beats outside a frame (after a reset, before the first header) are dropped and
   not counted as errors.
 
-.. list-table:: ``cdfa_histogram`` ports to the frame control (besides ``clk`` and ``rst``)
+.. list-table:: ``cdfa_histogram`` ports to the frame control (besides ``clk``, ``rst`` and
+   ``scan_en``)
    :header-rows: 1
 
    * - Port
@@ -323,21 +336,23 @@ are first read.
      - 1.99
    * - 16 words in one bank
      - Rows 0, 3 to 45, symbols 0 to 7
-     - 2.0
-     - 1.99
+     - 1.41 to 1.45
+     - 1.40
    * - 32 words in one bank
      - Rows 0, 3 to 93 in rotation, symbols 0 to 7
-     - 0.667
-     - 0.65
+     - 0.50
+     - 0.49
    * - Uniform
      - Any row of 0 to 767, any symbol
-     - 0.87
-     - 0.85
+     - 0.48
+     - 0.46
 
-Every token of the 32-word class misses. Each miss needs a read and the write-back of
-a dirty word in the same two macros, and the write waits when the read wants its
-macro, so a beat takes three cycles. Uniform traffic misses on most tokens, but its
-reads and writes spread over all six macros.
+The first three classes are the full-rate traffic. The last three stall, and their
+rates were measured in the unit testbench with seeds 1 to 3. The 16-word class holds
+more words than the 12 entries, so a third of its words miss in turn. Every token of
+the 32-word class misses and uniform traffic misses on most tokens. Each miss needs a
+fill and the write-back of a dirty word, and both use the one read of the entries, so
+a miss takes two cycles and a beat of two misses four.
 
 Verification
 ~~~~~~~~~~~~

@@ -69,6 +69,17 @@ grant is combinational from the requests of the same cycle, so a requester must 
 make ``req_valid`` depend on any ``req_grant`` of the same store. Ports on different
 macros are granted together, so a store can serve up to six half-row accesses a cycle.
 
+Macro inputs
+~~~~~~~~~~~~
+
+Each port forms its macro selects once. The bank is row mod 3, summed over pairs of row
+bits, and the word parity is ``row[0]`` xor ``bank[0]``, so the selects do not wait for
+the word address. Every macro input is an AND-OR over the ports. Address and write data
+are taken from the first port that uses the macro, the only port that can be granted
+it, so these wide selects do not depend on the grants. Chip enable and write enable
+take the grants. An assertion compares the bank and parity with ``row_bank`` and
+``row_word`` of ``cdfa_pkg``.
+
 Latency
 ~~~~~~~
 

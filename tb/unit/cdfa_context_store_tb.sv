@@ -7,6 +7,7 @@ module cdfa_context_store_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
   always #0.476 clk = ~clk;
 
   int errors = 0;

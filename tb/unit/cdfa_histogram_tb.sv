@@ -90,7 +90,7 @@ module cdfa_histogram_tb;
   );
 
   cdfa_histogram dut (
-    .clk, .rst,
+    .clk, .rst, .scan_en(1'b0),
     .in_valid(mapped_valid), .in_ready(mapped_ready), .in_header(mapped_header),
     .in_last(mapped_last), .tok_valid(mapped_tok_valid), .row(mapped_row),
     .sym(mapped_sym), .error(mapped_error), .mask(mapped_mask),
@@ -556,9 +556,9 @@ module cdfa_histogram_tb;
         rate_run(COEFFICIENT, "coefficient", 4000, 1.99);
         rate_run(ONE_WORD, "one_word", 4000, 1.99);
         rate_run(ONE_COUNT, "one_count", 4000, 1.99);
-        rate_run(BANK_FILL, "bank_16_words", 4000, 1.99);
-        rate_run(BANK_THRASH, "bank_32_words", 4000, 0.65);
-        rate_run(UNIFORM, "uniform", 4000, 0.85);
+        rate_run(BANK_FILL, "bank_16_words", 4000, 1.40);
+        rate_run(BANK_THRASH, "bank_32_words", 4000, 0.49);
+        rate_run(UNIFORM, "uniform", 4000, 0.46);
         wait_settled(generated_frames);
       end
       "saturate": begin
