@@ -70,11 +70,12 @@ module cdfa_lane (
 
   // read data return on a fixed latency, and the frame's other controls serve the context store
   logic unused;
-  assign unused = ^{scan_en, tok_start, enc_start, enc_primary, enc_target, l_rd_rsp_valid};
+  assign unused = ^{tok_start, enc_start, enc_primary, enc_target, l_rd_rsp_valid};
 
   cdfa_lane_cache u_cache (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .tok_valid       (tok_valid),
     .tok_ready       (tok_ready),
     .tok_row         (tok_row),

@@ -4,6 +4,7 @@ module cdfa_lane_cache #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         tok_valid,
   output logic         tok_ready,
@@ -86,23 +87,19 @@ module cdfa_lane_cache #(
 
   // eviction stage and write-back queue
   logic                 evict_valid;
-  logic [WAY_BITS-1:0]  evict_way;
   logic [9:0]           evict_row;
   logic [1:0]           evict_bank;
-  logic [1:0]           wbq_count;
-  logic                 wbq_head;
-  logic                 wbq_tail;
-  logic [9:0]           wbq_row [2];
-  logic [1:0]           wbq_bank [2];
-  logic [14:0]          wbq_slot [2][SLOTS];
-  logic [5:0]           wbq_cnt [2];
+  logic                 wbq_valid;
+  logic [9:0]           wbq_row;
+  logic [1:0]           wbq_bank;
+  logic [14:0]          wbq_slot [SLOTS];
+  logic [5:0]           wbq_cnt;
 
   // read requests and returns
   logic [1:0]           lq_count;
   logic                 lq_head;
   logic                 lq_tail;
   logic [9:0]           lq_row [2];
-  logic [1:0]           lq_bank [2];
   logic [WAY_BITS-1:0]  lq_way [2];
   logic                 lpipe_valid [2];
   logic [WAY_BITS-1:0]  lpipe_way [2];
@@ -155,11 +152,13 @@ module cdfa_lane_cache #(
   logic flush_issue;
 
   assign begin_tile = ~tile_open & ~drain & ~flush_pending & look_valid[0];
-  assign issue = tile_open & look_valid[0] & hit & issue_allow;
+  assign issue = tile_open & look_valid[0] & hit & issue_allow & ~evict_valid;
   assign issue_end = issue & look_end[0];
   assign flush_issue = flush_pending & issue_allow;
 
-  // row of the head, selected by the hit
+  // row of the head, selected by the hit, or the victim's row for the write-back queue,
+  // which takes the cycle from issue
+  logic [WAYS-1:0] read_way;
   logic [14:0] row [SLOTS];
   logic [5:0]  row_count;
 
@@ -167,12 +166,12 @@ module cdfa_lane_cache #(
     for (int i = 0; i < SLOTS; i++) begin
       row[i] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        row[i] = row[i] | (way_slot[w][i] & {15{hit_way[w]}});
+        row[i] = row[i] | (way_slot[w][i] & {15{read_way[w]}});
       end
     end
     row_count = '0;
     for (int w = 0; w < WAYS; w++) begin
-      row_count = row_count | (way_count[w] & {6{hit_way[w]}});
+      row_count = row_count | (way_count[w] & {6{read_way[w]}});
     end
   end
 
@@ -200,19 +199,25 @@ module cdfa_lane_cache #(
   logic [2:0]  rate;
   logic [14:0] adapted [SLOTS];
   logic [5:0]  adapted_count;
-  logic [15:0] headroom [SLOTS];
+  logic [SLOTS-1:0] rise;
+  logic [SLOTS-1:0] hold;
+  logic [SLOTS-1:0] fall;
+  logic [15:0] distance [SLOTS];
+  logic [14:0] step [SLOTS];
 
+  // one shifter and one adder a slot: a falling boundary adds the complement of its step plus one
   always_comb begin
     rate = 3'd4 + 3'(row_count > 6'd15) + 3'(row_count > 6'd31) + 3'(head_nsyms > 5'd3);
     for (int i = 0; i < SLOTS; i++) begin
-      headroom[i] = 16'h8000 - {1'b0, row[i]};
-      if (5'(i + 1) >= head_nsyms) begin
-        adapted[i] = row[i];
-      end else if (4'(i) < head_sym) begin
-        adapted[i] = row[i] + 15'(headroom[i] >> rate);
-      end else begin
-        adapted[i] = row[i] - (row[i] >> rate);
+      rise[i] = (4'(i) < head_sym);
+      hold[i] = (5'(i + 1) >= head_nsyms);
+      distance[i] = rise[i] ? (16'h8000 - {1'b0, row[i]}) : {1'b0, row[i]};
+      step[i] = 15'(distance[i] >> rate);
+      if (hold[i]) begin
+        step[i] = '0;
       end
+      fall[i] = ~rise[i] & ~hold[i];
+      adapted[i] = row[i] + (fall[i] ? ~step[i] : step[i]) + {14'd0, fall[i]};
     end
     adapted_count = row_count + 6'(row_count < 6'd32);
   end
@@ -264,10 +269,8 @@ module cdfa_lane_cache #(
       pick_bank = pick_bank | (look_bank[j] & {2{pick[j]}});
     end
     blocked = evict_valid & (evict_row == pick_row);
-    for (int q = 0; q < 2; q++) begin
-      if ((2'(1'(q) ^ wbq_head) < wbq_count) && (wbq_row[q] == pick_row)) begin
-        blocked = 1'b1;
-      end
+    if (wbq_valid && (wbq_row == pick_row)) begin
+      blocked = 1'b1;
     end
     use_l = pick_known & ~update;
     port_ok = use_l ? (lq_count != 2'd2) : ((csq_count != 2'd2) & (3'(csq_count) + csp_count < 3'd4));
@@ -286,7 +289,7 @@ module cdfa_lane_cache #(
   logic [WAY_BITS-1:0] victim_index;
 
   always_comb begin
-    room = (3'(wbq_count) + 3'(evict_valid)) < 3'd2;
+    room = ~wbq_valid & ~evict_valid;
     empty_way = ~way_valid & ~way_pending;
     spare = way_valid & ~needed & (~way_dirty | {WAYS{room}});
     for (int w = 0; w < WAYS; w++) begin
@@ -332,7 +335,7 @@ module cdfa_lane_cache #(
       end
     end
     drain_evict = drain & (|dirty_valid) & room;
-    drain_done = drain & ~(|dirty_valid) & ~evict_valid & (wbq_count == 2'd0);
+    drain_done = drain & ~(|dirty_valid) & ~evict_valid & ~wbq_valid;
   end
 
   // fills
@@ -357,20 +360,44 @@ module cdfa_lane_cache #(
     end
   end
 
-  // way data
-  always_ff @(posedge clk) begin
+  // way data, each way on its own gated clock with one write port
+  logic [WAYS-1:0] l_fill_hit;
+  logic [WAYS-1:0] cs_fill_hit;
+  logic [WAYS-1:0] way_write;
+  logic [5:0]      cs_fill_count;
+
+  assign cs_fill_count = cs_fill_zero ? 6'd0 : cs_rsp_data[245:240];
+
+  always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      if (issue && hit_way[w]) begin
-        way_slot[w] <= adapted;
-        way_count[w] <= adapted_count;
-      end else if (l_fill && (l_fill_way == WAY_BITS'(w))) begin
-        way_slot[w] <= l_fill_slot;
-        way_count[w] <= l_rd_rsp_data[245:240];
-      end else if (cs_fill && (cs_fill_way == WAY_BITS'(w))) begin
-        way_slot[w] <= cs_fill_slot;
-        way_count[w] <= cs_fill_zero ? 6'd0 : cs_rsp_data[245:240];
-      end
+      l_fill_hit[w] = l_fill & (l_fill_way == WAY_BITS'(w));
+      cs_fill_hit[w] = cs_fill & (cs_fill_way == WAY_BITS'(w));
     end
+    way_write = (hit_way & {WAYS{issue}}) | l_fill_hit | cs_fill_hit;
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    logic        way_clk;
+    logic [14:0] slot [SLOTS];
+    logic [5:0]  count;
+
+    cdfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | way_write[w]),
+      .test_enable (scan_en),
+      .gated_clk   (way_clk)
+    );
+
+    // the sources never meet: a hit way is valid, and a fill goes to a pending way
+    always_ff @(posedge way_clk) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot[i] <= (adapted[i] & {15{hit_way[w]}}) | (l_fill_slot[i] & {15{l_fill_hit[w]}}) | (cs_fill_slot[i] & {15{cs_fill_hit[w]}});
+      end
+      count <= (adapted_count & {6{hit_way[w]}}) | (l_rd_rsp_data[245:240] & {6{l_fill_hit[w]}}) | (cs_fill_count & {6{cs_fill_hit[w]}});
+    end
+
+    assign way_slot[w] = slot;
+    assign way_count[w] = count;
   end
 
   // way state
@@ -453,11 +480,29 @@ module cdfa_lane_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || begin_tile) begin
-      row_known <= '0;
-    end else if (evict_on_allocate) begin
-      row_known[way_tag[victim_index]] <= 1'b1;
+  // row bits in groups of 32, each on a clock gated by a mark in the group or by the clear
+  localparam int GROUP = 32;
+
+  logic            known_clear;
+  logic [9:0]      evicted_row;
+  logic [GROUP-1:0] evicted_bit;
+
+  assign known_clear = rst | begin_tile;
+  assign evicted_row = way_tag[victim_index];
+  assign evicted_bit = GROUP'(1) << evicted_row[4:0];
+
+  for (genvar g = 0; g < ROWS / GROUP; g++) begin : g_known
+    logic group_clk;
+
+    cdfa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (known_clear | (evict_on_allocate & (evicted_row[9:5] == 5'(g)))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      row_known[GROUP*g +: GROUP] <= {GROUP{~known_clear}} & (row_known[GROUP*g +: GROUP] | evicted_bit);
     end
   end
 
@@ -503,20 +548,18 @@ module cdfa_lane_cache #(
   end
 
   // lookahead shift and fill
-  logic [9:0]     mark_row;
   logic           accept;
   logic [LOOK-1:0] known_now;
   logic           incoming_known;
   logic [LOOK_BITS-1:0] insert_at;
 
-  assign mark_row = way_tag[victim_index];
   assign accept = stage_move;
   assign insert_at = look_count - LOOK_BITS'(issue);
-  assign incoming_known = ~begin_tile & (row_known[stage_row] | (evict_on_allocate & (mark_row == stage_row)));
+  assign incoming_known = ~begin_tile & (row_known[stage_row] | (evict_on_allocate & (evicted_row == stage_row)));
 
   always_comb begin
     for (int j = 0; j < LOOK; j++) begin
-      known_now[j] = ~begin_tile & (look_known[j] | (evict_on_allocate & (mark_row == look_row[j])));
+      known_now[j] = ~begin_tile & (look_known[j] | (evict_on_allocate & (evicted_row == look_row[j])));
     end
   end
 
@@ -534,13 +577,32 @@ module cdfa_lane_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [WAYS-1:0] equal_next;
+
+  always_comb begin
     if (accept && (insert_at == '0)) begin
-      head_equal <= equal_incoming;
+      equal_next = equal_incoming;
     end else if (issue) begin
-      head_equal <= equal_second;
+      equal_next = equal_second;
     end else begin
-      head_equal <= equal_first;
+      equal_next = equal_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_equal <= equal_next;
+  end
+
+  // the row select takes its ways from a register as well. Among the ways that are valid or
+  // pending the tags differ, so the select is one-hot whenever the head hits; when it does not,
+  // nothing is written and the selected row is unused.
+  always_ff @(posedge clk) begin
+    if (drain_evict) begin
+      read_way <= drain_pick;
+    end else if (evict_on_allocate) begin
+      read_way <= victim;
+    end else begin
+      read_way <= equal_next & (way_valid | way_pending);
     end
   end
 
@@ -587,11 +649,9 @@ module cdfa_lane_cache #(
 
   always_ff @(posedge clk) begin
     if (drain_evict) begin
-      evict_way <= drain_index;
       evict_row <= way_tag[drain_index];
       evict_bank <= way_bank[drain_index];
     end else begin
-      evict_way <= victim_index;
       evict_row <= way_tag[victim_index];
       evict_bank <= way_bank[victim_index];
     end
@@ -605,23 +665,27 @@ module cdfa_lane_cache #(
 
   always_ff @(posedge clk) begin
     if (rst || (issue_end & ~update)) begin
-      wbq_count <= '0;
-      wbq_head <= 1'b0;
-      wbq_tail <= 1'b0;
+      wbq_valid <= 1'b0;
     end else begin
-      wbq_count <= wbq_count + 2'(evict_valid) - 2'(wbq_pop);
-      wbq_head <= wbq_head ^ wbq_pop;
-      wbq_tail <= wbq_tail ^ evict_valid;
+      wbq_valid <= evict_valid | (wbq_valid & ~wbq_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (evict_valid) begin
-      wbq_row[wbq_tail] <= evict_row;
-      wbq_bank[wbq_tail] <= evict_bank;
-      wbq_slot[wbq_tail] <= way_slot[evict_way];
-      wbq_cnt[wbq_tail] <= way_count[evict_way];
-    end
+  // the queue entry takes a clock edge only when a victim arrives
+  logic wbq_clk;
+
+  cdfa_clock_gate u_wbq_gate (
+    .clk         (clk),
+    .enable      (rst | evict_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wbq_clk)
+  );
+
+  always_ff @(posedge wbq_clk) begin
+    wbq_row <= evict_row;
+    wbq_bank <= evict_bank;
+    wbq_slot <= row;
+    wbq_cnt <= row_count;
   end
 
   logic [255:0] wbq_data;
@@ -629,15 +693,14 @@ module cdfa_lane_cache #(
   always_comb begin
     wbq_data = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      wbq_data[16*i +: 15] = wbq_slot[wbq_head][i];
+      wbq_data[16*i +: 15] = wbq_slot[i];
     end
-    wbq_data[245:240] = wbq_cnt[wbq_head];
+    wbq_data[245:240] = wbq_cnt;
   end
 
-  // store L: a write waits while the pending read needs the same bank, unless the queue is full
-  assign l_wr_valid = ~update & (wbq_count != 2'd0) &
-                      ((wbq_count == 2'd2) | (lq_count == 2'd0) | (wbq_bank[wbq_head] != lq_bank[lq_head]));
-  assign l_wr_row = wbq_row[wbq_head];
+  // store L: the single entry is always full, so its write is offered at once
+  assign l_wr_valid = ~update & wbq_valid;
+  assign l_wr_row = wbq_row;
   assign l_wr_halves = 2'b11;
   assign l_wr_data = wbq_data;
 
@@ -670,7 +733,6 @@ module cdfa_lane_cache #(
   always_ff @(posedge clk) begin
     if (lq_push) begin
       lq_row[lq_tail] <= pick_row;
-      lq_bank[lq_tail] <= pick_bank;
       lq_way[lq_tail] <= victim_index;
     end
     lpipe_way[0] <= lq_way[lq_head];
@@ -685,10 +747,10 @@ module cdfa_lane_cache #(
   logic write_waiting;
 
   assign read_waiting = (csq_count != 2'd0);
-  assign write_waiting = update & (wbq_count != 2'd0);
-  assign cs_is_write = lock_write | (~lock_read & write_waiting & ((wbq_count == 2'd2) | ~read_waiting));
+  assign write_waiting = update & wbq_valid;
+  assign cs_is_write = lock_write | (~lock_read & write_waiting);
   assign cs_req_valid = read_waiting | write_waiting;
-  assign cs_req_row = cs_is_write ? wbq_row[wbq_head] : csq_row[csq_head];
+  assign cs_req_row = cs_is_write ? wbq_row : csq_row[csq_head];
   assign cs_req_target = cs_is_write | csq_target[csq_head];
   assign cs_req_write = cs_is_write;
   assign cs_req_wdata = wbq_data;
@@ -731,7 +793,7 @@ module cdfa_lane_cache #(
     end
   end
 
-  assign busy = stage_valid | (look_count != '0) | tile_open | drain | flush_pending | evict_valid | (wbq_count != 2'd0) |
+  assign busy = stage_valid | (look_count != '0) | tile_open | drain | flush_pending | evict_valid | wbq_valid |
                 (lq_count != 2'd0) | lpipe_valid[0] | lpipe_valid[1] | (csq_count != 2'd0) | (csp_count != 3'd0);
 
 endmodule

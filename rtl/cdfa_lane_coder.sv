@@ -148,7 +148,8 @@ module cdfa_lane_coder #(
   logic [3:0]  shift;
   logic [15:0] normalized;
 
-  assign a = rng[15:8];
+  // a normalized rng always has bit 15 set
+  assign a = {1'b1, rng[14:8]};
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -159,20 +160,24 @@ module cdfa_lane_coder #(
 
   // the one-bit correction rides in the free low bit of the rng addend
   assign correction = rng[8] ? c_corr_up : c_corr_down;
-  assign low_part = {2'd0, rng[15:8] & {8{c_low_word}}, rng[7:0] & {8{c_low_byte | c_low_word}}, correction};
+  assign low_part = {2'd0, a & {8{c_low_word}}, rng[7:0] & {8{c_low_byte | c_low_word}}, correction};
   assign sum = partial[0] + partial[1] + partial[2] + partial[3] + partial[4] + c_offset + low_part;
   assign raw = sum[16:1];
 
-  always_comb begin
-    shift = 4'd0;
-    for (int i = 0; i < 16; i++) begin
-      if (raw[i]) begin
-        shift = 4'(15 - i);
-      end
-    end
-  end
+  // normalize in four steps, each testing the top of the value that the step before left, so
+  // that every shift starts before the whole leading-zero count is known
+  logic [15:0] by_eight;
+  logic [15:0] by_four;
+  logic [15:0] by_two;
 
-  assign normalized = raw << shift;
+  assign shift[3] = (raw[15:8] == 8'd0);
+  assign by_eight = shift[3] ? {raw[7:0], 8'd0} : raw;
+  assign shift[2] = (by_eight[15:12] == 4'd0);
+  assign by_four = shift[2] ? {by_eight[11:0], 4'd0} : by_eight;
+  assign shift[1] = (by_four[15:14] == 2'd0);
+  assign by_two = shift[1] ? {by_four[13:0], 2'd0} : by_four;
+  assign shift[0] = ~by_two[15];
+  assign normalized = shift[0] ? {by_two[14:0], 1'b0} : by_two;
 
   // rng takes 32768 from the reset value of the slot stage while rst is held
   always_ff @(posedge clk) begin

@@ -184,3 +184,125 @@ fan-out wires was never positive, and the margin rests on the synthesis estimate
 placement. The input and output delays are an assumption for the lane alone, not a
 budget of the top. Cell count is above plan, and clock gating of the ways was not
 tried.
+
+Size and timing rework
+----------------------
+
+The lane was 2.6 times its planned 9,000 cells, almost all of it in the cache, and the
+path report was 36.6 ps short on the ``rng`` loop. The synthesis settings and
+constraints are those of the runs above, with instantiated clock gates allowed.
+
+Changes to the cache, in order:
+
+1. Every way is on its own clock gate (enable ``rst`` or a write into the way, test
+   enable ``scan_en``), and its data input is one AND-OR of the adapted row, the L data
+   and the context-store data, so the hold and priority multiplexers went. The
+   adaptation uses one shifter and one adder a boundary.
+2. The write-back queue holds one row instead of two, on a gated clock, and its write is
+   offered at once. A dirty victim now waits until the eviction stage and the queue are
+   empty.
+3. The 768 row bits are in 24 clock-gated groups of 32.
+4. The victim's row is copied into the queue through the issue stage's row select, which
+   takes that cycle from issue, instead of through a second 8-to-1 select.
+5. The row select takes its ways from a register loaded with the next head's tag match
+   (or the victim), so the forward path no longer passes the ``way_valid`` AND.
+
+In the coder the top bit of ``rng``, which a normalized value always has set, is a
+constant in the partial products, and the normalization shifts in four steps, each
+testing the value that the step before left, instead of a leading-zero count followed
+by a shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Report slack (ps)
+     - Worst path in the report
+   * - before
+     - 23,690
+     - 4,468
+     - -36.6
+     - ``rng`` loop
+   * - 1 and 2
+     - 19,369
+     - 4,222
+     - -52.5
+     - kept apart, the cache at 15,072
+   * - 1 to 4
+     - 17,675
+     - 4,219
+     - -32.0
+     - ``rng`` loop, then ``way_valid`` to a way
+   * - 1 to 5, coder
+     - 17,016
+     - 4,219
+     - -24.7
+     - coder ``cnt`` to the value queue, then ``read_way`` to a way
+
+With the modules kept apart the final RTL gives 17,655 cells: the cache 13,515, the byte
+stage 2,582, the coder 1,225 and the lane's own logic 300. The estimate's worst path is
+``way_tag`` to ``look_known`` with 4.1 ps to spare.
+
+.. code-block:: text
+
+   Endpoint u_bytes.value_q[5][7]$_DFF_P_/D, slack -24.7497, from u_coder.cnt[1]$_SDFF_PP1_/CLK
+   Endpoint u_cache.g_way[4].slot[7][14]$_DFF_P_/D, slack -18.6198, from u_cache.read_way[7]$_DFF_P_/CLK
+
+Cache variants synthesized alone, to size what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cache
+     - Cells
+   * - Changes 1 and 2
+     - 15,008
+   * - Six ways
+     - 13,092
+   * - Without the 768 row bits
+     - 12,096
+   * - Changes 1 to 3
+     - 14,673
+   * - Changes 1 to 3, six ways
+     - 12,215
+   * - Changes 1 to 4
+     - 13,494
+
+The unit testbench passes in Verilator and in the four-state simulator with the kit's
+clock-gate model. The full-rate figure is 1.0000 in both, and the bad-reference run
+fails in both (``tile 1 byte 4: 1b, expected 1f`` in Verilator, ``tile 1 byte 4: ee,
+expected a6`` in the simulator, whose random traffic differs). The rates with dirty evictions fell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Before
+     - After (Verilator)
+     - After (simulator)
+   * - Eight rows over all banks
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - Twelve rows of one bank
+     - 0.98
+     - 0.74
+     - 0.76
+   * - Sixteen rows over all banks
+     - 0.97
+     - 0.67
+     - 0.66
+   * - Tiles of 40 symbols, half the context store's grants
+     - 0.73
+     - 0.74
+     - 0.74
+
+The lane is still above the 14,000 cells that the block's budget allows it. Flip-flops
+cost two cells each here (every ``DFFHQN`` output but a few takes an inverter), so the
+eight ways and the row bits alone are about 5,200 cells. Six ways would save about
+1,900 more but lose the full rate on eight rows. The path report is still negative
+(-24.7 ps) and its worst path moves between the coder, the byte stage and the way
+write from run to run, because synthesis sizes to its estimate. Placement, equivalence
+checking and the top-level testbench were not run on this RTL.

@@ -24,7 +24,8 @@ Pipeline
        bank and whether the row has been written to the tile's own copy.
    * - Issue
      - Hit from the head's tag compare, made a cycle earlier. Row selected from the hit
-       way, ``fl`` and ``fh`` selected, the row adapted and written back into the way.
+       way by a select registered a cycle earlier, ``fl`` and ``fh`` selected, the row
+       adapted and written back into the way.
    * - Slot
      - ``b = fl >> 6``, ``c6 = fh >> 6``, ``b - c6`` recoded into five radix-4 digits, and
        the constant terms, the digit negations and the correction's -1 summed into one
@@ -43,7 +44,8 @@ Pipeline
 
 The next symbol on the same row reads the adapted row from the way in the next cycle, so
 back-to-back symbols on one row need no bypass. The issue stage stops only on a miss of
-the head, on an empty lookahead, or when the value queue lacks room. Issue needs
+the head, on an empty lookahead, when the value queue lacks room, or for one cycle when a
+dirty victim is copied into the write-back queue (see Row cache). Issue needs
 ``queue fill + 2 x (operations in slot, range, increment and window) + 2 <= 16``, so
 everything behind the issue stage flows without a stall.
 
@@ -66,6 +68,16 @@ tokens, so eight ways hold the working set and the rows that the lookahead has a
 fetched. Sixteen ways would double the cache's 1,850 flip-flops and its multiplexers, and
 eight fit the lane's share of the block.
 
+Each way is on its own clock gate (``cdfa_clock_gate``), enabled by ``rst`` or by a
+write into the way, with ``scan_en`` as the test enable. A way has one write port that
+takes the adapted row, the L read data or the context-store read data, selected by the
+hit and by the fill's way. The three never meet in one way, because a hit way is valid
+and a fill goes to a pending way.
+
+The adaptation forms one shifted step a boundary, ``(32768 - f) >> rate`` for a
+boundary below the symbol and ``f >> rate`` otherwise, and one adder adds the step or
+its complement plus one.
+
 Slots above bit 14 of a boundary and above bit 5 of the counter are not kept. A
 boundary never exceeds 32,767 and a counter never exceeds 32, and rows written by the
 lane have zeros in those bits.
@@ -81,8 +93,11 @@ queued. The victim is taken, in this order, from:
 4. the same in another bank, recently used;
 5. any valid way that no lookahead entry needs.
 
-A dirty victim may be chosen only while the write-back queue (two rows) has room. Its
-row is copied into the queue in the next cycle, before any read can return into the way.
+A dirty victim may be chosen only while the eviction stage and the write-back queue (one
+row) are empty. Its row is copied into the queue in the next cycle, before any read can
+return into the way. The copy goes through the issue stage's row select, so no symbol
+issues in that cycle. The queue's register is clock-gated and takes an edge only for a
+copy.
 
 .. list-table::
    :header-rows: 1
@@ -98,14 +113,15 @@ row is copied into the queue in the next cycle, before any read can return into 
      - Refresh target through the context store (``cs_req_target`` = 1)
 
 The lane keeps one bit per row (768 bits), set when a dirty row is evicted and cleared
-at the start of every tile. A read of a row that is in the write-back queue or in the
+at the start of every tile. The bits are held in 24 groups of 32, each on a clock gate
+enabled by the clear or by a mark in the group. A read of a row that is in the write-back queue or in the
 eviction stage waits until its write has been granted. At most two L reads, two queued
 context-store reads and four context-store reads in all are outstanding.
 
-The L write port has the higher priority in the store, so a queued write is offered
-only when the pending L read is for another bank, or when the queue is full. On the
-context store, reads go first, and a write goes when the queue is full or no read waits.
-A request that is offered stays offered until it is granted.
+A queued write is offered at once, on L in an ordinary tile and on the context store
+in the update tile, where it goes ahead of queued reads. The L write port has the higher
+priority in the store, so an L read of the same bank waits for it. A request that is
+offered stays offered until it is granted.
 
 Tiles
 ~~~~~
@@ -166,15 +182,16 @@ and ``byte_ready`` always high. Windows open after the tile's last first touch.
      - 1.0
      - None
    * - Twelve rows of one bank in rotation
-     - 0.98
-     - Misses that the lookahead of eight tokens does not hide, while reads and
-       write-backs share the bank
+     - 0.74
+     - Dirty evictions, one every three cycles at most with a write-back queue of one
+       row, each taking an issue cycle for its copy, while reads and write-backs share
+       the bank
    * - Sixteen rows over all banks in rotation
-     - 0.97
-     - Misses that the lookahead does not hide
+     - 0.67
+     - Dirty evictions, as above
    * - Tiles of 40 symbols on six rows, every row a first touch, half of the context
        store's grants taken by the other lane
-     - 0.73
+     - 0.74
      - Primary reads at the start of each tile, the flush and the tile change
    * - Symbols of more than 8 bits on average
      - 8 / bits a symbol (derived, not measured)
