@@ -84,5 +84,24 @@ ci:
 clean:
 	rm -rf $(BUILD) build/platform
 
+# top-level bench in Verilator, outside the sign-off command
+BENCH_DIR := build/bench-run
+BENCH_CELLS := $(BENCH_DIR)/asap7_seq_lvt.v
+BENCH_FILES = $(RTL_FILES) $(wildcard tb/models/*.sv) $(BENCH_CELLS) $(sort $(wildcard tb/*.sv))
+
+# the platform models only the RVT flavour, so a run-time copy renames its
+# sequential cells to the LVT clock gate that the RTL instantiates
+$(BENCH_CELLS): $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(BENCH_DIR)/cdfa_tb: $(BENCH_FILES)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module cdfa_tb --timescale 1ns/1ps \
+	    -Irtl --Mdir $(BENCH_DIR)/obj -o ../cdfa_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+
+.PHONY: bench
+bench: $(BENCH_DIR)/cdfa_tb
+	python3 scripts/run_bench.py $<
+
 include checks.mk
 include flow/backend.mk

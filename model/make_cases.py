@@ -112,11 +112,11 @@ def spread_rows(rng, size, pool=None):
     return list(dict.fromkeys(rows))[:size]
 
 
-def coefficient_tile(rng, length, regime, pool=None):
+def coefficient_tile(rng, length, regime, pool=None, block_range=(16, 64)):
     tokens = []
     while len(tokens) < length:
         rows = spread_rows(rng, rng.randint(3, 8), pool)
-        block = rng.randint(16, 64)
+        block = rng.randint(*block_range)
         row = rows[0]
         for _ in range(block):
             if rng.random() > 0.45:
@@ -277,12 +277,16 @@ def workload():
         (dict(mask=6, refresh_allowed=True, target=1, update_tile=0), 2, 5),
         (dict(mask=5), 3, 6),
     ]
+    # coefficient traffic: each transform block keeps a working set of three to eight
+    # rows of alphabets 2 to 4 for a few hundred tokens, which is the full-rate class
+    coefficient_rows = [row for row in sorted(ROW_PLACE) if row_nsyms(row) <= 4]
     frames = []
     for header, regime, tile_count in plan:
         tiles = []
         for tile in range(tile_count):
             length = rng.randint(380, 620)
-            tiles.append((tile, tile % 2, coefficient_tile(rng, length, regime)))
+            tokens = coefficient_tile(rng, length, regime, coefficient_rows, (120, 400))
+            tiles.append((tile, tile % 2, tokens))
         frames.append(frame(tiles, **header))
     return memory, [0, 1, 2, 3], frames
 

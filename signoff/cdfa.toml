@@ -14,6 +14,17 @@ sdc = ["constraints/cdfa_func.sdc"]
 name = "shift"
 sdc = ["constraints/cdfa_shift.sdc"]
 
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
