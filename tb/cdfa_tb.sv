@@ -168,6 +168,7 @@ module cdfa_tb;
 
   cdfa_tb_byte_monitor u_bytes (
     .clk(clk),
+    .rst_n(rst_n),
     .byt_tvalid(byt_tvalid),
     .byt_tready(byt_tready),
     .byt_tdata(byt_tdata),
@@ -646,7 +647,8 @@ module cdfa_tb;
       if (target_load_test && !target_load_done && frame_list[frame][162] && frame_list[frame][164:163] != 0) begin
         target_load_done = 1'b1;
         fork
-          load_during_encode(frame);
+          automatic int load_frame = frame;
+          load_during_encode(load_frame);
         join_none
       end
     end

@@ -4,6 +4,7 @@ module cdfa_tb_byte_monitor #(
   parameter int DEPTH = 65536
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        byt_tvalid,
   output logic        byt_tready,
   input  logic [63:0] byt_tdata,
@@ -78,6 +79,10 @@ module cdfa_tb_byte_monitor #(
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
+    // the reset checker judges the port while rst_n is low
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
     if (held && !byt_tvalid)
       report("tvalid dropped before tready");
     if (held && byt_tvalid && (byt_tdata != held_data || byt_tkeep != held_keep
@@ -117,6 +122,8 @@ module cdfa_tb_byte_monitor #(
           position[lane]++;
         end
       end
+    end
+
     end
 
     byt_tready <= (int'($urandom_range(99)) < ready_percent) && !stalled();
