@@ -15,13 +15,13 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/place/$(TOP).odb flow/scan.tcl
 # clock trees and repair at both corners
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/$(TOP).odb: $(BUILD)/scan/$(TOP).odb flow/cts.tcl flow/corners.tcl $(SDC_FILES)
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/scan/$(TOP).odb flow/cts.tcl $(SDC_FILES)
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(LOGS)/cts.log 2>&1
 
 # global and detailed route; CDFA_ROUTE_SECONDS bounds the detailed route
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl flow/corners.tcl
+$(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SDC_FILES)
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1
 
 # fill, supplies, final database, DEF and netlist

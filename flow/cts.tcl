@@ -1,4 +1,19 @@
-source flow/corners.tcl
+# slow and fast corners: the common setup reads the slow Liberty, which goes to the slow corner
+define_corners slow fast
+rename read_liberty read_liberty_any
+proc read_liberty {file} { read_liberty_any -corner slow $file }
+source flow/setup.tcl
+rename read_liberty {}
+rename read_liberty_any read_liberty
+
+foreach vt {LVT SLVT} {
+    foreach group [list AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz OA_${vt}_FF_nldm_211120.lib.gz \
+                       SIMPLE_${vt}_FF_nldm_211120.lib.gz SEQ_${vt}_FF_nldm_220123.lib] {
+        read_liberty -corner fast $lib_dir/asap7sc7p5t_$group
+    }
+}
+read_liberty -corner fast $lib_dir/fakeram_256x128.lib
+
 source $env(CDFA_PLAN)
 read_db $build/scan/cdfa.odb
 read_sdc $env(CDFA_SDC)
@@ -63,20 +78,27 @@ set sinks {}
 foreach iterm [$clock_net getITerms] { lappend sinks $iterm }
 foreach iterm $sinks { $iterm disconnect }
 
-set root_net [clock_buffer clk_root BUFx16f_ASAP7_75t_L 219.0 4.0 $clock_net]
-set band_y [expr {$tier_bottom / 2.0}]
-set west_net [clock_buffer clk_trunk_west BUFx16f_ASAP7_75t_L 111.0 $band_y $root_net]
-set east_net [clock_buffer clk_trunk_east BUFx16f_ASAP7_75t_L 302.0 $band_y $root_net]
-
-set tap_nets {}
 set channel_centers {}
 dict for {store edges} $channels {
     set center [expr {([dict get $edges west] + [dict get $edges east]) / 2.0 / $dbu}]
     lappend channel_centers [list $store $center]
 }
+
+# the root stands at the clk pin, and each trunk buffer at the middle of the channels on its side
+set pin_x [expr {[[[$block findBTerm clk] getBBox] xMin] / double($dbu)}]
+set west_centers [lmap entry $channel_centers { expr {[lindex $entry 1] < $pin_x ? [lindex $entry 1] : [continue]} }]
+set east_centers [lmap entry $channel_centers { expr {[lindex $entry 1] >= $pin_x && [lindex $entry 1] < $keep_x1 ? [lindex $entry 1] : [continue]} }]
+set band_y [expr {$tier_bottom / 2.0}]
+set root_net [clock_buffer clk_root BUFx16f_ASAP7_75t_L $pin_x 4.0 $clock_net]
+set west_net [clock_buffer clk_trunk_west BUFx16f_ASAP7_75t_L \
+    [expr {[tcl::mathop::+ {*}$west_centers] / [llength $west_centers]}] $band_y $root_net]
+set east_net [clock_buffer clk_trunk_east BUFx16f_ASAP7_75t_L \
+    [expr {[tcl::mathop::+ {*}$east_centers] / [llength $east_centers]}] $band_y $root_net]
+
+set tap_nets {}
 foreach entry $channel_centers {
     lassign $entry store center
-    set trunk [expr {$center < 219.0 ? $west_net : $east_net}]
+    set trunk [expr {$center < $pin_x ? $west_net : $east_net}]
     set over_keepout [expr {$center > $keep_x1}]
     set mouth_y [expr {$over_keepout ? $tier_bottom + 2.0 : $tier_bottom - 4.0}]
     set mouth_x [expr {$over_keepout || $center < $keep_x1 - 8.0 ? $center : $keep_x1 - 8.0}]
@@ -194,26 +216,37 @@ foreach inst [$block getInsts] {
 detailed_placement
 report_clock_latency -digits 1
 
-# macros back on the register tree, one level above the leaf buffer nearest to each, so
-# that they are clocked one buffer delay (about 50 ps) before the channel registers
+# macros back on the register tree: each takes the net above the leaf buffer nearest to it
+# whose arrival comes closest to 50 ps before that leaf's registers, to cover the macros'
+# input hold without delay cells
 proc clock_leaves {block} {
     set leaves {}
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match BUF* [$master getName]]} continue
-        set output [$inst findITerm Y]
-        set net [$output getNet]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set registers 0
         foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                incr registers
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
             }
         }
-        if {$registers > 0} { lappend leaves $inst }
     }
     return $leaves
 }
+proc leaf_register_arrival {leaf_name} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf_name/Y]] -filter "direction==input"] {
+        if {[get_property $pin is_register_clock]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} { return 0 }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set macro_lead 50.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaves [clock_leaves $block]
 puts "cts: [llength $leaves] leaf buffers drive registers"
 set macro_parents {}
@@ -229,8 +262,20 @@ foreach clock_pin $macro_pins {
             set best_distance $distance
         }
     }
-    set parent [[$best findITerm A] getNet]
-    $clock_pin connect $parent
+    set target [expr {[leaf_register_arrival [$best getName]] - $macro_lead}]
+    set chosen [[$best findITerm A] getNet]
+    set chosen_error 1e9
+    set driver [$chosen getFirstOutput]
+    while {$driver ne "NULL" && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net [$driver getNet]
+        set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] - $target)}]
+        if {$error < $chosen_error} {
+            set chosen $net
+            set chosen_error $error
+        }
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    $clock_pin connect $chosen
     lappend macro_parents [list [[$clock_pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
@@ -246,16 +291,6 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # arrival of macro clock pins against the registers on the same leaf
-proc leaf_register_arrival {leaf_name} {
-    set arrivals {}
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf_name/Y]] -filter "direction==input"] {
-        if {[get_property $pin is_register_clock]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    if {![llength $arrivals]} { return 0 }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 set macro_report [open $build/reports/cts_macros.rpt w]
 puts $macro_report "macro  leaf  distance_um  macro_arrival_ps  register_arrival_ps  lead_ps"
 foreach entry $macro_parents {

@@ -1,4 +1,19 @@
-source flow/corners.tcl
+# slow and fast corners: the common setup reads the slow Liberty, which goes to the slow corner
+define_corners slow fast
+rename read_liberty read_liberty_any
+proc read_liberty {file} { read_liberty_any -corner slow $file }
+source flow/setup.tcl
+rename read_liberty {}
+rename read_liberty_any read_liberty
+
+foreach vt {LVT SLVT} {
+    foreach group [list AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz OA_${vt}_FF_nldm_211120.lib.gz \
+                       SIMPLE_${vt}_FF_nldm_211120.lib.gz SEQ_${vt}_FF_nldm_220123.lib] {
+        read_liberty -corner fast $lib_dir/asap7sc7p5t_$group
+    }
+}
+read_liberty -corner fast $lib_dir/fakeram_256x128.lib
+
 read_db $build/cts/cdfa.odb
 set ::clock_tree_built 1
 read_sdc $env(CDFA_SDC)
@@ -46,6 +61,11 @@ set time_limit [expr {[info exists env(CDFA_ROUTE_SECONDS)] ? $env(CDFA_ROUTE_SE
 set route_args [list -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 if {$time_limit > 0} { lappend route_args -droute_time_limit $time_limit }
 detailed_route {*}$route_args
+
+# repair on extracted wires; each round routes and extracts again, and a round that loses is undone
+repair_routed_timing -rounds 3 -hold_margin 3 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args $route_args
+check_placement
 
 write_db $build/route/cdfa.odb
 write_def $build/route/cdfa.def

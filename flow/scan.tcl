@@ -8,6 +8,17 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 16
 
+# every flop but the synchronizers' must have been swapped for a scan flop after the floorplan
+set plain_flops {}
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]] && ![regexp {(_sync|_reset)[./]stage[12]} [$inst getName]]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+if {[llength $plain_flops]} {
+    error "scan: [llength $plain_flops] flops are no scan flops, such as [lindex $plain_flops 0]"
+}
+
 # clock of a register: follow its clock pin back through buffers and gates to a port
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]

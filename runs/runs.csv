@@ -2,3 +2,10 @@ stage,WNS,TNS,hold,overflow,DRC count,area
 placement-1,-0.231,-770.5,-0.010,,,93144
 placement-2,-0.391,-1059.0,-0.010,,,93481
 placement-3,-0.403,-1185.8,-0.010,,,93088
+cts-1-builder,-0.081,-66.2,0.004,,,
+cts-1-trunk,-0.067,-1.3,0.005,,,95681
+cts-1-trunk-port15,-0.127,-9.4,0.001,,,
+route-1-builder,-0.125,-124.1,0.002,1484,0,95323
+route-1-trunk,-0.093,-99.4,-0.005,1977,0,95825
+cts-1-trunk-macros,-0.130,-0.3,0.005,,,
+route-1-trunk-extracted,-0.034,-13.5,0.005,3196,0,95901
