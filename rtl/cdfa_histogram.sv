@@ -3,7 +3,7 @@ module cdfa_histogram
 #(
   parameter int ENTRIES = 12,
   parameter int QUEUE_DEPTH = 4,
-  parameter int FREE_RESERVE = 4
+  parameter int FREE_RESERVE = 8
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -193,13 +193,17 @@ module cdfa_histogram
   logic                            same_key;
   logic [1:0]                      miss;
   logic                            need_alloc;
-  logic [KEY_BITS-1:0]             alloc_key;
-  logic [2:0]                      alloc_macro;
+  logic                            need_two;
+  logic [1:0][KEY_BITS-1:0]        alloc_key;
+  logic [1:0][2:0]                 alloc_macro;
   logic [ENTRIES-1:0]              alloc_blocked;
   logic [ENTRIES-1:0]              free_preferred;
   logic [ENTRIES-1:0]              free_any;
   logic                            alloc_go;
+  logic                            alloc_two;
   logic [ENTRIES-1:0]              alloc_hot;
+  logic [ENTRIES-1:0]              alloc_second;
+  logic [ENTRIES-1:0]              alloc_both;
   logic                            header_go;
   logic                            header_close;
   logic                            frame_active;
@@ -217,10 +221,10 @@ module cdfa_histogram
   logic [ENTRIES-1:0]              clear_entry;
 
   // read queue and fill
-  read_t                           read_queue [2];
-  logic                            read_write_ptr;
-  logic                            read_read_ptr;
-  logic [1:0]                      read_count;
+  read_t                           read_queue [4];
+  logic [1:0]                      read_write_ptr;
+  logic [1:0]                      read_read_ptr;
+  logic [2:0]                      read_count;
   read_t                           read_head;
   logic                            read_grant;
   logic                            fill_stage1_valid;
@@ -285,8 +289,11 @@ module cdfa_histogram
     miss[0] = lookup_tokens[0] & ~hit_any[0];
     miss[1] = lookup_tokens[1] & ~hit_any[1] & ~(lookup_tokens[0] & same_key);
     need_alloc = miss[0] | miss[1];
-    alloc_key = miss[0] ? lookup_key[0] : lookup_key[1];
-    alloc_macro = miss[0] ? lookup.macro[0] : lookup.macro[1];
+    need_two = miss[0] & miss[1];
+    alloc_key[0] = miss[0] ? lookup_key[0] : lookup_key[1];
+    alloc_macro[0] = miss[0] ? lookup.macro[0] : lookup.macro[1];
+    alloc_key[1] = lookup_key[1];
+    alloc_macro[1] = lookup.macro[1];
   end
 
   // allocation takes an invalid or clean entry that no token in flight refers to
@@ -300,13 +307,17 @@ module cdfa_histogram
       free_any[e] = (~entry_valid[e] | clean) & ~alloc_blocked[e];
     end
     alloc_hot = (|free_preferred) ? first_hot(free_preferred) : first_hot(free_any);
-    alloc_go = lookup_valid & need_alloc & (|free_any) & (read_count != 2'd2);
+    alloc_second = (|(free_preferred & ~alloc_hot)) ? first_hot(free_preferred & ~alloc_hot)
+                                                     : first_hot(free_any & ~alloc_hot);
+    alloc_go = lookup_valid & need_alloc & (|free_any) & (read_count < 3'd3);
+    alloc_two = alloc_go & need_two & (|(free_any & ~alloc_hot));
+    alloc_both = alloc_hot | (alloc_second & {ENTRIES{alloc_two}});
   end
 
   assign header_close = lookup_valid & lookup.header & frame_active;
   assign header_go = lookup_valid & lookup.header & ~frame_active & set_clear[next_set];
-  // a beat with one missing word moves on in the cycle that allocates it
-  assign lookup_resolved = lookup.header ? header_go : (~need_alloc | (alloc_go & ~(miss[0] & miss[1])));
+  // a beat moves on in the cycle that allocates its missing words
+  assign lookup_resolved = lookup.header ? header_go : (~need_alloc | (alloc_go & (~need_two | alloc_two)));
   assign lookup_advance = lookup_valid & lookup_resolved & (lookup.header | ~update_valid | update_go);
 
   // frame boundaries
@@ -400,7 +411,7 @@ module cdfa_histogram
         update_valid <= lookup_advance & ~lookup.header;
         update_tokens <= lookup_tokens & {2{lookup_advance & ~lookup.header}};
       end
-      clear_entry <= alloc_go ? alloc_hot : '0;
+      clear_entry <= alloc_go ? alloc_both : '0;
     end
   end
 
@@ -412,6 +423,9 @@ module cdfa_histogram
         update_entry[i] <= hit_any[i] ? hit[i] : alloc_hot;
         update_source[i] <= hit_any[i] ? hit[i] : '0;
         update_lane[i] <= 8'b1 << lookup.sym[i][2:0];
+      end
+      if (need_two) begin
+        update_entry[1] <= alloc_second;
       end
     end
   end
@@ -513,8 +527,12 @@ module cdfa_histogram
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (alloc_go & alloc_hot[e]) begin
-        entry_key[e] <= alloc_key;
-        entry_macro[e] <= alloc_macro;
+        entry_key[e] <= alloc_key[0];
+        entry_macro[e] <= alloc_macro[0];
+      end
+      if (alloc_two & alloc_second[e]) begin
+        entry_key[e] <= alloc_key[1];
+        entry_macro[e] <= alloc_macro[1];
       end
     end
   end
@@ -558,7 +576,7 @@ module cdfa_histogram
           entry_pending[e] <= 1'b0;
           entry_dirty[e] <= 1'b1;
         end
-        if (alloc_go & alloc_hot[e]) begin
+        if (alloc_go & alloc_both[e]) begin
           entry_valid[e] <= 1'b1;
           entry_pending[e] <= 1'b1;
           entry_dirty[e] <= 1'b0;
@@ -568,14 +586,18 @@ module cdfa_histogram
     end
   end
 
-  // read queue, one read a cycle on port 1
+  // read queue, up to two pushed and one read a cycle on port 1
   assign read_head = read_queue[read_read_ptr];
   assign read_grant = (read_count != '0) & (read_head.set ? h1_req_grant[1] : h0_req_grant[1]);
 
   always_ff @(posedge clk) begin
     if (alloc_go) begin
-      read_queue[read_write_ptr] <= '{set: alloc_key[KEY_BITS-1], row: alloc_key[10:1],
-                                      half: alloc_key[0], macro: alloc_macro, entry: alloc_hot};
+      read_queue[read_write_ptr] <= '{set: alloc_key[0][KEY_BITS-1], row: alloc_key[0][10:1],
+                                      half: alloc_key[0][0], macro: alloc_macro[0], entry: alloc_hot};
+    end
+    if (alloc_two) begin
+      read_queue[read_write_ptr + 2'd1] <= '{set: alloc_key[1][KEY_BITS-1], row: alloc_key[1][10:1],
+                                             half: alloc_key[1][0], macro: alloc_macro[1], entry: alloc_second};
     end
   end
 
@@ -587,13 +609,11 @@ module cdfa_histogram
       fill_stage1_valid <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
-      if (alloc_go) begin
-        read_write_ptr <= ~read_write_ptr;
-      end
+      read_write_ptr <= read_write_ptr + 2'(alloc_go) + 2'(alloc_two);
       if (read_grant) begin
-        read_read_ptr <= ~read_read_ptr;
+        read_read_ptr <= read_read_ptr + 2'd1;
       end
-      read_count <= read_count + 2'(alloc_go) - 2'(read_grant);
+      read_count <= read_count + 3'(alloc_go) + 3'(alloc_two) - 3'(read_grant);
       fill_stage1_valid <= read_grant;
       fill_valid <= fill_stage1_valid;
     end
@@ -739,7 +759,7 @@ module cdfa_histogram
     if (~rst) begin
       assert (~fill_valid | (fill_set ? h1_rsp_valid : h0_rsp_valid))
         else $error("histogram fill without read data");
-      assert (~(alloc_go & (|(update_ref & alloc_hot))))
+      assert (~(alloc_go & (|(update_ref & alloc_both))))
         else $error("histogram allocated an entry in use");
     end
   end

@@ -75,6 +75,7 @@ module cdfa_lane_cache #(
   logic [WAYS-1:0]      way_pending;
   logic [WAYS-1:0]      way_dirty;
   logic [WAYS-1:0]      way_used;
+  logic [WAYS-1:0]      way_next;
 
   // rows written to this tile's own copy (L, or the target for the update tile)
   logic [ROWS-1:0]      row_known;
@@ -124,7 +125,20 @@ module cdfa_lane_cache #(
     end
   end
 
-  // tag match of every lookahead entry against every way
+  // entries of the open tile, and of the tile after it
+  logic [LOOK-1:0] in_tile;
+  logic [LOOK-1:0] in_next;
+
+  always_comb begin
+    in_tile[0] = 1'b1;
+    in_next[0] = 1'b0;
+    for (int j = 1; j < LOOK; j++) begin
+      in_tile[j] = in_tile[j-1] & ~look_end[j-1];
+      in_next[j] = (in_tile[j-1] & look_end[j-1]) | (in_next[j-1] & ~look_end[j-1]);
+    end
+  end
+
+  // tag match of every lookahead entry against the ways of its own tile
   logic [WAYS-1:0] match [LOOK];
   logic [LOOK-1:0] present;
   logic [WAYS-1:0] needed;
@@ -136,7 +150,8 @@ module cdfa_lane_cache #(
     needed = '0;
     for (int j = 0; j < LOOK; j++) begin
       for (int w = 0; w < WAYS; w++) begin
-        match[j][w] = look_valid[j] & (way_valid[w] | way_pending[w]) & (way_tag[w] == look_row[j]);
+        match[j][w] = look_valid[j] & (way_valid[w] | way_pending[w]) & (way_tag[w] == look_row[j])
+                    & (way_next[w] == in_next[j]);
       end
       present[j] = |match[j];
       needed = needed | match[j];
@@ -151,13 +166,12 @@ module cdfa_lane_cache #(
   logic issue_end;
   logic flush_issue;
 
-  assign begin_tile = ~tile_open & ~drain & ~flush_pending & look_valid[0];
-  assign issue = tile_open & look_valid[0] & hit & issue_allow & ~evict_valid;
+  assign begin_tile = ~tile_open & ~drain & (~flush_pending | flush_issue) & look_valid[0];
+  assign issue = tile_open & look_valid[0] & hit & issue_allow;
   assign issue_end = issue & look_end[0];
   assign flush_issue = flush_pending & issue_allow;
 
-  // row of the head, selected by the hit, or the victim's row for the write-back queue,
-  // which takes the cycle from issue
+  // row of the head, selected by the hit
   logic [WAYS-1:0] read_way;
   logic [14:0] row [SLOTS];
   logic [5:0]  row_count;
@@ -242,30 +256,29 @@ module cdfa_lane_cache #(
     end
   end
 
-  // prefetch: first lookahead entry of the open tile whose row is neither cached nor on its way
-  logic [LOOK-1:0] in_tile;
+  // prefetch: first lookahead entry of the open tile or of the next whose row is neither
+  // cached nor on its way. Rows of the next tile are first touches, read from the primary.
   logic [LOOK-1:0] miss;
   logic [LOOK-1:0] pick;
   logic [9:0]      pick_row;
   logic            pick_known;
+  logic            pick_next;
   logic [1:0]      pick_bank;
   logic            blocked;
   logic            use_l;
   logic            port_ok;
 
   always_comb begin
-    in_tile[0] = 1'b1;
-    for (int j = 1; j < LOOK; j++) begin
-      in_tile[j] = in_tile[j-1] & ~look_end[j-1];
-    end
-    miss = {LOOK{tile_open}} & look_valid & in_tile & ~present;
+    miss = {LOOK{tile_open}} & look_valid & (in_tile | in_next) & ~present;
     pick = miss & ~(miss - LOOK'(1));
     pick_row = '0;
     pick_known = 1'b0;
+    pick_next = 1'b0;
     pick_bank = '0;
     for (int j = 0; j < LOOK; j++) begin
       pick_row = pick_row | (look_row[j] & {10{pick[j]}});
-      pick_known = pick_known | (look_known[j] & pick[j]);
+      pick_known = pick_known | (look_known[j] & in_tile[j] & pick[j]);
+      pick_next = pick_next | (in_next[j] & pick[j]);
       pick_bank = pick_bank | (look_bank[j] & {2{pick[j]}});
     end
     blocked = evict_valid & (evict_row == pick_row);
@@ -314,7 +327,7 @@ module cdfa_lane_cache #(
         victim_index = WAY_BITS'(w);
       end
     end
-    allocate = (|miss) & ~blocked & port_ok & victim_found;
+    allocate = (|miss) & ~blocked & port_ok & victim_found & ~issue_end;
     evict_on_allocate = allocate & |(victim & way_valid & way_dirty);
   end
 
@@ -337,6 +350,7 @@ module cdfa_lane_cache #(
     drain_evict = drain & (|dirty_valid) & room;
     drain_done = drain & ~(|dirty_valid) & ~evict_valid & ~wbq_valid;
   end
+
 
   // fills
   logic                l_fill;
@@ -416,11 +430,13 @@ module cdfa_lane_cache #(
       way_pending <= '0;
       way_dirty <= '0;
       way_used <= '0;
+      way_next <= '0;
     end else if ((issue_end & ~update) | drain_done) begin
-      way_valid <= '0;
-      way_pending <= '0;
+      way_valid <= (way_valid | l_fill_hit | cs_fill_hit) & way_next;
+      way_pending <= way_pending & ~(l_fill_hit | cs_fill_hit) & way_next;
       way_dirty <= '0;
       way_used <= '0;
+      way_next <= '0;
     end else begin
       way_used <= used_next;
       for (int w = 0; w < WAYS; w++) begin
@@ -437,6 +453,7 @@ module cdfa_lane_cache #(
           way_valid[w] <= 1'b0;
           way_pending[w] <= 1'b1;
           way_dirty[w] <= 1'b0;
+          way_next[w] <= pick_next;
         end
         if (drain_evict && drain_pick[w]) begin
           way_valid[w] <= 1'b0;
@@ -571,9 +588,9 @@ module cdfa_lane_cache #(
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      equal_first[w] = (way_tag[w] == look_row[0]);
-      equal_second[w] = (way_tag[w] == look_row[1]);
-      equal_incoming[w] = (way_tag[w] == stage_row);
+      equal_first[w] = (way_tag[w] == look_row[0]) & ~way_next[w];
+      equal_second[w] = (way_tag[w] == look_row[1]) & ~way_next[w];
+      equal_incoming[w] = (way_tag[w] == stage_row) & ~way_next[w];
     end
   end
 
@@ -597,12 +614,32 @@ module cdfa_lane_cache #(
   // pending the tags differ, so the select is one-hot whenever the head hits; when it does not,
   // nothing is written and the selected row is unused.
   always_ff @(posedge clk) begin
+    read_way <= equal_next & (way_valid | way_pending);
+  end
+
+  // the eviction stage has a row select of its own, so that a copy takes no issue cycle
+  logic [WAYS-1:0] evict_way;
+  logic [14:0]     evict_slot [SLOTS];
+  logic [5:0]      evict_count;
+
+  always_ff @(posedge clk) begin
     if (drain_evict) begin
-      read_way <= drain_pick;
-    end else if (evict_on_allocate) begin
-      read_way <= victim;
+      evict_way <= drain_pick;
     end else begin
-      read_way <= equal_next & (way_valid | way_pending);
+      evict_way <= victim;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      evict_slot[i] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        evict_slot[i] = evict_slot[i] | (way_slot[w][i] & {15{evict_way[w]}});
+      end
+    end
+    evict_count = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      evict_count = evict_count | (way_count[w] & {6{evict_way[w]}});
     end
   end
 
@@ -684,8 +721,8 @@ module cdfa_lane_cache #(
   always_ff @(posedge wbq_clk) begin
     wbq_row <= evict_row;
     wbq_bank <= evict_bank;
-    wbq_slot <= row;
-    wbq_cnt <= row_count;
+    wbq_slot <= evict_slot;
+    wbq_cnt <= evict_count;
   end
 
   logic [255:0] wbq_data;

@@ -132,8 +132,9 @@ Lookup
    Both tokens' words are compared with the 12 entries. A token whose word is held,
    also while its read is in flight, is a hit. For a missing word an entry is
    allocated, its counts set to zero and a read of the word queued, and the beat moves
-   on in the same cycle. A beat with two different missing words allocates one a cycle
-   and moves on in the second. A header beat waits here for its set.
+   on in the same cycle. A beat with two different missing words allocates two entries
+   in one cycle. Where only one entry is free, it allocates one a cycle and moves on in
+   the second. A header beat waits here for its set.
 
 Update
    Each token adds one to its count, with 16-bit saturation. Two tokens on one count
@@ -165,8 +166,12 @@ first. The recently-used bit of an entry is set when a token uses it, and all ar
 cleared when every valid entry has one.
 
 Dirty words are written back on port 0, one at a time. A word is chosen for write-back
-when fewer than four entries are free (invalid or clean), taking a dirty entry not used
-recently first, and at once when its frame has closed. The write data are the entry's
+when fewer than eight entries are free (invalid or clean), taking a dirty entry not used
+recently first, and at once when its frame has closed. Eight free entries take the next
+transform block's words without a wait. With a working set of more than four words,
+words in use are then written back while the port is idle and stay in their entries.
+After a change of working set the old words can then be given up at once, instead of
+waiting for write-backs that the new block's fills would hold off. The write data are the entry's
 counts in the cycle of the grant, and the entry turns clean then, unless a token
 updates it in that same cycle, in which case it stays dirty and is written once more.
 The entry cannot be allocated to another word until the write is granted, so a read of
@@ -175,17 +180,17 @@ the read port of the same store asks for the same macro, nor in a fill cycle. Th
 and the write data share one 128-bit read of the entries, so a miss and a write-back
 together take two cycles of it.
 
-Reads wait in a queue of two on port 1, one is issued a cycle, and at most one miss is
-allocated a cycle.
+Reads wait in a queue of four on port 1, one is issued a cycle, and at most two misses
+are allocated a cycle. Two are allocated only while the queue holds two reads or fewer.
 
 Every count has its own clock gate (``cdfa_clock_gate``), enabled by the clear, the
 fill or an update of that count and by ``rst``, with ``scan_en`` as the test enable. A
 gated count loads the AND-OR of the fill sum and the two update sums, each with its
 select, and loads zero when no select is set, which is the clear. The four input queue
 slots are gated in the same way. The 12 entries hold 1,536 count flops, and the unit
-synthesizes to about 12,500 cells at the slow corner, 2,336 of them flops. The entry
-count is the parameter ``ENTRIES``. With 16 entries the class of 16 words in one bank
-runs at full rate.
+synthesizes to about 12,700 cells at the slow corner, 2,393 of them flops. The entry
+count is the parameter ``ENTRIES`` and the write-back threshold ``FREE_RESERVE``. With
+16 entries the class of 16 words in one bank runs at full rate.
 
 Merge rules
 ~~~~~~~~~~~
@@ -336,7 +341,7 @@ are first read.
      - 1.99
    * - 16 words in one bank
      - Rows 0, 3 to 45, symbols 0 to 7
-     - 1.41 to 1.45
+     - 1.43 to 1.45
      - 1.40
    * - 32 words in one bank
      - Rows 0, 3 to 93 in rotation, symbols 0 to 7

@@ -44,8 +44,7 @@ Pipeline
 
 The next symbol on the same row reads the adapted row from the way in the next cycle, so
 back-to-back symbols on one row need no bypass. The issue stage stops only on a miss of
-the head, on an empty lookahead, when the value queue lacks room, or for one cycle when a
-dirty victim is copied into the write-back queue (see Row cache). Issue needs
+the head, on an empty lookahead or when the value queue lacks room. Issue needs
 ``queue fill + 2 x (operations in slot, range, increment and window) + 2 <= 16``, so
 everything behind the issue stage flows without a stall.
 
@@ -60,13 +59,14 @@ Row cache
 ~~~~~~~~~
 
 The cache has eight fully associative ways. A way holds a row tag, the fifteen
-boundaries (15 bits each), the counter (6 bits) and the states valid, pending, dirty and
-recently used. The coefficient contexts that one transform block codes at a time (the
-base-level, range and sign contexts of the current scan position and of its
-neighbours) are about four to six rows, and the lookahead holds up to eight further
-tokens, so eight ways hold the working set and the rows that the lookahead has already
-fetched. Sixteen ways would double the cache's 1,850 flip-flops and its multiplexers, and
-eight fit the lane's share of the block.
+boundaries (15 bits each), the counter (6 bits) and the states valid, pending, dirty,
+recently used and next (the way belongs to the tile after the open one). The coefficient
+contexts that one transform block codes at a time (the base-level, range and sign
+contexts of the current scan position and of its neighbours) are about four to six rows,
+and the lookahead holds up to eight further tokens, so eight ways hold the working set
+and the rows that the lookahead has already fetched. Sixteen ways would double the
+cache's 1,850 flip-flops and its multiplexers, and eight fit the lane's share of the
+block. The lane synthesizes to about 18,400 cells at the slow corner.
 
 Each way is on its own clock gate (``cdfa_clock_gate``), enabled by ``rst`` or by a
 write into the way, with ``scan_en`` as the test enable. A way has one write port that
@@ -82,9 +82,9 @@ Slots above bit 14 of a boundary and above bit 5 of the counter are not kept. A
 boundary never exceeds 32,767 and a counter never exceeds 32, and rows written by the
 lane have zeros in those bits.
 
-Every cycle the first lookahead entry of the open tile whose row is neither cached nor
-pending is chosen. A way is allocated to it (tag replaced, state pending) and a read is
-queued. The victim is taken, in this order, from:
+Every cycle the first lookahead entry of the open tile or of the tile after it whose row
+is neither cached nor pending in a way of that tile is chosen. A way is allocated to it
+(tag replaced, state pending) and a read is queued. The victim is taken, in this order, from:
 
 1. a way that is neither valid nor pending;
 2. a valid way that no lookahead entry needs, in another bank than the incoming row
@@ -95,9 +95,9 @@ queued. The victim is taken, in this order, from:
 
 A dirty victim may be chosen only while the eviction stage and the write-back queue (one
 row) are empty. Its row is copied into the queue in the next cycle, before any read can
-return into the way. The copy goes through the issue stage's row select, so no symbol
-issues in that cycle. The queue's register is clock-gated and takes an edge only for a
-copy.
+return into the way. The eviction stage has a row select of its own, so symbols keep
+issuing during the copy. The queue's register is clock-gated and takes an edge only for
+a copy.
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +127,27 @@ Tiles
 ~~~~~
 
 A tile opens when its first token reaches the head of the lookahead and the previous
-tile has closed. The opening clears the 768 row bits and decides whether the tile is the
-update tile (``enc_refresh`` set and the tile equal to ``enc_update_tile``). The
-lookahead fetches rows only for entries up to the first token with ``end`` set, so no
-row of the next tile is fetched before its tile opens.
+tile has closed, at the earliest in the cycle of the previous tile's flush. The opening
+clears the 768 row bits and decides whether the tile is the update tile (``enc_refresh``
+set and the tile equal to ``enc_update_tile``).
+
+The lookahead also fetches rows for the entries of the next tile, up to its own token
+with ``end`` set. Every row of a tile is a first touch until the tile writes it, so
+these rows are read from the primary with the counter set to zero, whatever kind the
+next tile turns out to be. They go to ways marked next, which match only entries of the
+next tile and never the head, so a row that both tiles use is held twice. The tile
+change keeps the next ways, with their reads in flight, and clears their mark. The
+primary cannot change between the two tiles, because the replay intake takes no beat of
+a frame before that frame's encode starts.
 
 When the last token of a tile issues, the lane inserts a flush operation behind it.
-For an ordinary tile the cache, the eviction stage and the write-back queue are
-emptied in the same cycle, so no write of the old tile can reach L after the next tile
-has cleared its row bits. For the update tile every dirty way is evicted into the
+For an ordinary tile the ways of the tile, the eviction stage and the write-back queue
+are emptied in the same cycle, so no write of the old tile can reach L after the next
+tile has cleared its row bits. For the update tile every dirty way is evicted into the
 write-back queue and written to the target, and the next tile opens only when the queue
-is empty. No read is outstanding when a tile ends, because a token issues only after
-its row has arrived and only rows of the tile's own tokens are fetched.
+is empty. No read of the old tile is outstanding when it ends, because a token issues
+only after its row has arrived. Only reads of next ways can be in flight, and no way is
+allocated in the cycle of the tile's last symbol.
 
 ``tok_start`` is not needed by the lane, which closes a tile on ``end``. ``enc_start``,
 ``enc_primary`` and ``enc_target`` are used by the context store.
@@ -182,20 +191,20 @@ and ``byte_ready`` always high. Windows open after the tile's last first touch.
      - 1.0
      - None
    * - Twelve rows of one bank in rotation
-     - 0.74
+     - 0.93
      - Dirty evictions, one every three cycles at most with a write-back queue of one
-       row, each taking an issue cycle for its copy, while reads and write-backs share
-       the bank
+       row, while reads and write-backs share the bank
    * - Sixteen rows over all banks in rotation
-     - 0.67
+     - 0.76
      - Dirty evictions, as above
    * - Tiles of 40 symbols on six rows, every row a first touch, half of the context
        store's grants taken by the other lane
-     - 0.74
-     - Primary reads at the start of each tile, the flush and the tile change
+     - 0.85
+     - Primary reads of rows that the lookahead sees too late, the flush
    * - Symbols of more than 8 bits on average
      - 8 / bits a symbol (derived, not measured)
      - The byte stage takes one value a cycle
 
-The start of every tile waits for the primary reads of its first rows, which is one
-context-store latency and the grant wait.
+A tile's first rows are read while the tile before it ends, as far as the eight entries
+of the lookahead reach. The other first touches wait for one context-store latency and
+the grant wait, at the start of a tile or of a transform block.
