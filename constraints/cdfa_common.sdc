@@ -52,12 +52,19 @@ set_input_delay {*}$clk_outside -min 0 $axi_inputs
 set_output_delay {*}$clk_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$clk_outside -min 0 $axi_outputs
 
-# scan chains, at half the core period
+# scan chains, at half the core period; chain 15 holds the pclk flops, so its ports
+# are timed against pclk and never form a path between the clocks
 set scan_budget [expr {$clk_period / 2}]
-set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$clk_outside -max $scan_budget $core_scan_in
+set_input_delay {*}$clk_outside -min 0 $core_scan_in
+set_output_delay {*}$clk_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$clk_outside -min 0 $core_scan_out
 
 # register port
 set pclk_outside [at_mean_arrival pclk]
@@ -67,6 +74,12 @@ set_input_delay {*}$pclk_outside -max 5000 $apb_inputs
 set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 5000 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+set pclk_scan_budget [expr {$pclk_period / 2}]
+set_input_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets: both reach only reset synchronizers, so the path is bounded to
 # the faster clock's period
