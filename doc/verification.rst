@@ -92,8 +92,9 @@ Runs
    * - ``workload``
      - workload
      - Six frames of four to six tiles, streams offered every cycle, no backpressure
-     - Figures below, ``sweep_cycles`` equal to 768 x 64 / S, ``decision_cycles`` at
-       most 16
+     - Figures below: ``sweep_cycles`` equal to 768 x 64 / S, ``sweep_latency`` equal to
+       3, ``decision_cycles`` equal to 8, ``token_rate`` equal to 2 and ``lane_rate`` at
+       least 0.972
      - 1, 2, 11
    * - ``stall``
      - stall
@@ -129,7 +130,9 @@ Runs
      - 4, 5
    * - ``core_reset``
      - reset
-     - ``rst_n`` alone for 8 ``pclk`` cycles while bytes flow, with a ``LOAD`` write
+     - Frame 1 of the case numbers its tiles 128 and 129 and updates tile 129, so the
+       top bit of the header's ``update_tile`` decides the saved C2. ``rst_n`` alone for
+       8 ``pclk`` cycles while bytes flow, with a ``LOAD`` write
        inside it, then every port in the first cycle after (a ``STATUS`` read, a header
        and a replay beat on offer, the AXI model and byte sink ready), then ``rst_n``
        alone in the middle of a load burst, then the whole case
@@ -190,6 +193,14 @@ the last frame, and the rates are counted at the ports over the whole case.
      - For both lanes together, the replay tokens taken over the cycles in which a beat
        with that lane's token is offered, from the first beat taken in each frame. The
        wait of a frame's first beat for its encode to start is not counted.
+
+The sweep counters are held to the values that the cost engine's description gives for
+a sweep without stalls. The token rate must be exactly two, because the histogram takes
+two tokens every cycle once a frame's measuring window opens. The lane rate stays below
+one because of tile starts and row misses, so it is held to a floor of 0.972, just under
+the 0.9723 that the design reaches on the case. The floor is tight on purpose: a few
+hundred lost cycles in either lane's row cache fail the run, and the floor must be set
+again, from a passing run, whenever the lane's cache changes.
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
 
@@ -252,7 +263,11 @@ Known gaps
 - The start state of the design is random only as far as traffic makes it. Starts from
   all ones and from random flip-flop values are left to gate simulation.
 - The order of the two lanes' byte beats and the timing of ``apb_irq`` are not checked
-  beyond what the held-load checks use.
+  beyond what the held-load checks use. A lane that the round robin never favours still
+  gets every beat that the other lane leaves, so no run fails on it.
+- The replacement order of the histogram's and the lanes' caches is seen only through the
+  workload's rates, and a change that costs fewer cycles than the lane rate's margin, or
+  that gains cycles, passes.
 - A load during an encode is checked only for the refresh target, not for the primary.
 - ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
   streams' errors, because the specification does not say whether replay tokens in

@@ -461,8 +461,9 @@ def reset():
     frames = [
         frame([(0, 0, coefficient_tile(rng, 60, 1)), (1, 1, coefficient_tile(rng, 55, 1))],
               mask=1),
-        frame([(0, 0, coefficient_tile(rng, 50, 2)), (1, 1, coefficient_tile(rng, 64, 2))],
-              mask=3, refresh_allowed=True, target=2, update_tile=1),
+        # tile numbers above 127 reach the top bit of the header's update tile
+        frame([(128, 0, coefficient_tile(rng, 50, 2)), (129, 1, coefficient_tile(rng, 64, 2))],
+              mask=3, refresh_allowed=True, target=2, update_tile=129),
     ]
     return memory, [0, 1, 3], frames
 

@@ -757,8 +757,14 @@ module cdfa_tb;
              u_replay.lane_taken[1], u_replay.lane_offered[1]);
     if (score_slices > 0 && int'(sweep_cycles[15:0]) != 49152 / score_slices)
       fail($sformatf("sweep took %0d cycles, expected %0d", sweep_cycles[15:0], 49152 / score_slices));
-    if (decision_cycles[7:0] > 16)
-      fail($sformatf("decision %0d cycles after the last product, more than 16", decision_cycles[7:0]));
+    if (u_tokens.full_taken != u_tokens.full_offered)
+      fail($sformatf("token rate %0.4f, expected 2 from beat 256 of each frame", token_rate));
+    if (lane_rate < 0.972)
+      fail($sformatf("lane rate %0.4f, below the floor of 0.972", lane_rate));
+    if (int'(sweep_latency[15:0]) != 3)
+      fail($sformatf("first product %0d cycles after the first read, expected 3", sweep_latency[15:0]));
+    if (decision_cycles[7:0] != 8)
+      fail($sformatf("decision %0d cycles after the last product, expected 8", decision_cycles[7:0]));
   endtask
 
   task automatic report_stall_figures();
