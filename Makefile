@@ -105,3 +105,4 @@ bench: $(BENCH_DIR)/cdfa_tb
 
 include checks.mk
 include flow/backend.mk
+include flow/views.mk

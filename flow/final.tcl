@@ -2,8 +2,11 @@ source flow/setup.tcl
 read_db $build/route/cdfa.odb
 file mkdir $build/final
 
-# fill: plain fillers only, since decaps placed after routing can break spacing to wires
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# fill: wide decaps first, so that the gaps take about a tenth of the instances that
+# one-site fillers would; signals stay on M2 and above, and a decap's own metal is M1
+set fillers {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+             DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+             FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 check_placement
 
