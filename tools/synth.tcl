@@ -35,9 +35,10 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
-
+# the stages guide equivalence checking and leave the netlist as it is
 file mkdir $out_dir
+synthesize -effort medium -stages $out_dir/stages
+
 write_netlist -flat $out_dir/$top.v
 report_cell_usage -flat
 report_design_area
