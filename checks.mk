@@ -13,6 +13,7 @@ CHECK_DEF ?= $(BUILD)/place/$(TOP).def
 CHECK_GDS ?= $(BUILD)/final/$(TOP).gds
 CHECK_CTS_DB ?= $(BUILD)/cts/$(TOP).odb
 CHECK_FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
+EQUIV_STAGES ?= $(dir $(CHECK_NETLIST))stages
 CLOCK_REPORT ?= build/checks/clocks/port_clocks.rpt
 
 .PHONY: check-vt check-grid check-gds check-clocks xcheck equiv equiv-final test-checks
@@ -45,10 +46,10 @@ xcheck: $(XCHECK_CELLS)
 	    grep -E 'XCHECK|samples' $(XCHECK_DIR)/run.log; exit $$status
 
 equiv:
-	$(call equiv_run,synth,$(CHECK_NETLIST),,$(CHECK_RTL))
+	$(call equiv_run,synth,$(CHECK_NETLIST),,$(CHECK_RTL),$(EQUIV_STAGES))
 
-equiv-final:
-	$(call equiv_run,final,$(CHECK_FINAL_NETLIST),scan_out,$(CHECK_RTL))
+equiv-final: equiv
+	$(call equiv_pair,final,$(CHECK_NETLIST),$(CHECK_FINAL_NETLIST),scan_out)
 
 test-checks:
 	python3 tests/checks/run.py
