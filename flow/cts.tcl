@@ -219,12 +219,32 @@ report_clock_latency -digits 1
 # macros back on the register tree: each takes the net above the leaf buffer nearest to it
 # whose arrival comes closest to 50 ps before that leaf's registers, to cover the macros'
 # input hold without delay cells
+proc ungated_leaf {inst} {
+    # a macro may only join a leaf whose tree reaches the clk port without a clock
+    # gate, or it would see edges only while that gate's enable is high
+    set net [[$inst findITerm A] getNet]
+    for {set level 0} {$level < 64} {incr level} {
+        if {$net eq "NULL"} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "clk"} { return 1 }
+            }
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
 proc clock_leaves {block} {
     set leaves {}
     foreach inst [$block getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {![ungated_leaf $inst]} continue
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
                 lappend leaves $inst
