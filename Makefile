@@ -72,14 +72,21 @@ check: $(BUILD)/place/$(TOP).odb
 test: $(BUILD)/place/$(TOP).odb
 	python3 tests/flow/test_tech_lef.py
 	python3 tests/flow/test_check_floorplan.py
+	python3 tests/flow/test_check_route.py
 
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/cdfa.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early
 
-# landing checks: sign-off's source checks, the flow as far as it goes, its own checks and the early run
+# landing checks: the model, sign-off's function checks, the flow through routing with
+# its own checks and the early run, and equivalence of the last netlist with the RTL
 ci:
-	signoff run signoff/cdfa.toml --only lock,design,bench
+	python3 model/test_model.py
+	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place check test early
+	$(MAKE) test-checks
+	$(MAKE) final
+	python3 scripts/check_route.py --timing $(BUILD)/reports/route.rpt --drc $(BUILD)/reports/route_drc.rpt
+	$(MAKE) equiv-final
 
 clean:
 	rm -rf $(BUILD) build/platform
