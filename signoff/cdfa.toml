@@ -1,4 +1,4 @@
-include = "signoff/cdfa.limits.toml"
+include = ["signoff/cdfa.limits.toml", "signoff/cdfa.power.toml"]
 design = "design.json"
 
 [files]
