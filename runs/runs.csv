@@ -9,3 +9,7 @@ route-1-builder,-0.125,-124.1,0.002,1484,0,95323
 route-1-trunk,-0.093,-99.4,-0.005,1977,0,95825
 cts-1-trunk-macros,-0.130,-0.3,0.005,,,
 route-1-trunk-extracted,-0.034,-13.5,0.005,3196,0,95901
+placement-s8,-0.392,-400.6,-0.010,,,
+route-2-run2,-0.296,-164.9,0.000,4610,0,
+route-2-run3,-0.129,-153.1,0.003,1790,0,93950
+route-2-run4,-0.126,-167.2,-0.075,,0,93950
