@@ -106,7 +106,7 @@ Runs
      - Four-tile frame with the update tile followed by another tile on lane 0, byte
        stream ready 60% of cycles, a load of the target during the encode
      - Saved context, load held until the save ends
-     - 3, second review 1, 3, 4
+     - 3, 16, 18, 19
    * - ``candidates``
      - candidates
      - A load of C3 answered with SLVERR before the case, a load of C0 during the sweep
@@ -115,13 +115,13 @@ Runs
        by writes, the C0 load starts no earlier than the decision interrupt of frame 1
        and ``STATUS`` shows it held, the target load starts after the save's last
        response
-     - 4, second review 2, 3
+     - 4, 17, 18
    * - ``framing``
      - framing
      - One-tile, three-tile and unequal-tile frames, a tile change on one row, a frame
        ending on row 0, an empty frame, replay offered 85% of cycles
      - As every run
-     - 6, 8, 9, second review 4
+     - 6, 8, 9, 19
    * - ``errors``
      - errors
      - Tokens in error of each kind, a header error, a saturating count
@@ -139,7 +139,7 @@ Runs
      - ``LOAD`` ends with ``apb_pslverr`` during the reset, no stream ready, byte valid
        or AXI request from the fourth cycle of the reset, no stream ready within 256
        cycles of its end, the AXI model keeps no burst
-     - 5, 7, 15, second review 5
+     - 5, 7, 15, 20
    * - ``apb_reset``
      - reset
      - ``presetn`` alone for 6 ``pclk`` cycles while frame 0 encodes and frame 1 is in
@@ -157,14 +157,14 @@ Runs
        release, the ``MAP`` write never fails, a ``LOAD`` either fails with
        ``apb_pslverr`` and reads nothing or reads all 48 bursts once and sets its loaded
        bit
-     - 5, 7, second review 6
+     - 5, 7, 21
    * - ``backpressure``
      - workload
      - AXI latency of 20 to 200 cycles a burst, ready 35%, read valid 50%, write response
        20%, a 700-cycle stall every 3,001 cycles, byte ready 40% with a 1,500-cycle stall
        every 4,003 cycles, token valid 70% and replay valid 80% with stall windows
      - As every run
-     - 2, 6, 9, second review 4
+     - 2, 6, 9, 19
 
 Figures
 -------
@@ -244,17 +244,17 @@ Design review coverage
    * - 15 Gated registers missed the reset
      - ``core_reset`` (lane 1 idle in the reset case's frames is not forced); the
        four-state simulation covers the rest
-   * - Second review 1: update tile's rows kept until the refresh copy
+   * - 16 update tile's rows kept until the refresh copy
      - ``refresh``
-   * - Second review 2: refresh target named in the header, never the primary
+   * - 17 refresh target named in the header, never the primary
      - ``candidates`` (frames 2 and 4)
-   * - Second review 3: loads held during a sweep and during an encode
+   * - 18 loads held during a sweep and during an encode
      - ``candidates``, ``refresh``
-   * - Second review 4: queued write-back at a tile change
+   * - 19 queued write-back at a tile change
      - ``framing``, ``refresh``, ``backpressure``
-   * - Second review 5: core reset during an AXI burst
+   * - 20 core reset during an AXI burst
      - ``core_reset``
-   * - Second review 6: core reset at minimum length with a command in the crossing
+   * - 21 core reset at minimum length with a command in the crossing
      - ``both_resets``
 
 Known gaps

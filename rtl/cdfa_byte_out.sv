@@ -79,7 +79,9 @@ module cdfa_byte_out (
 
   assign byt_tdest = pin_beat[81];
   assign byt_tuser = pin_beat[80:73];
-  assign byt_tlast = pin_beat[72];
+  // the beat register has no reset, so tlast is qualified by tvalid to keep the
+  // control outputs known from reset on
+  assign byt_tlast = byt_tvalid & pin_beat[72];
   assign byt_tkeep = pin_beat[71:64];
   assign byt_tdata = pin_beat[63:0];
 

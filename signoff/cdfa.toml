@@ -43,6 +43,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["rpl_tdata[24]", "rpl_tdata[26]", "rpl_tdata[27]", "rpl_tdata[28]", "rpl_tdata[29]", "rpl_tdata[30]", "rpl_tdata[31]", "rpl_tdata[56]", "rpl_tdata[58]", "rpl_tdata[59]", "rpl_tdata[60]", "rpl_tdata[61]", "rpl_tdata[62]", "rpl_tdata[63]", "tok_tdata[16]", "tok_tdata[17]", "tok_tdata[18]", "tok_tdata[19]", "tok_tdata[20]", "tok_tdata[21]", "tok_tdata[22]", "tok_tdata[23]", "tok_tdata[24]", "tok_tdata[25]", "tok_tdata[26]", "tok_tdata[27]", "tok_tdata[28]", "tok_tdata[29]", "tok_tdata[30]", "tok_tdata[31]", "tok_tdata[48]", "tok_tdata[49]", "tok_tdata[50]", "tok_tdata[51]", "tok_tdata[52]", "tok_tdata[53]", "tok_tdata[54]", "tok_tdata[55]", "tok_tdata[56]", "tok_tdata[57]", "tok_tdata[58]", "tok_tdata[59]", "tok_tdata[60]", "tok_tdata[61]", "tok_tdata[62]", "tok_tdata[63]"]
+reason = "reserved token bits, and on the token stream the tile, start and end fields, which only the replay stream uses; a lane opens a tile after the previous tile's end token, so the replay start bits are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["rpl_tkeep[1]", "rpl_tkeep[2]", "rpl_tkeep[3]", "rpl_tkeep[5]", "rpl_tkeep[6]", "rpl_tkeep[7]", "tok_tkeep[1]", "tok_tkeep[2]", "tok_tkeep[3]", "tok_tkeep[5]", "tok_tkeep[6]", "tok_tkeep[7]"]
+reason = "each token is qualified by the lowest tkeep bit of its four bytes, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read burst is 16 beats long and the manager counts them, so rlast carries nothing new"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the block has no test logic beyond the scan chains, whose enable is scan_en; test_mode is constrained in each mode and kept for the chip's test controller"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every burst is INCR, 16 beats of 32 bytes with every byte written, so these AXI fields are fixed"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -56,9 +86,10 @@ modes = ["func"]
 reason = "apb reset pin, sampled by the apb reset synchronizer and used synchronously"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst", "prst"]
-reason = "each domain's synchronous reset, synchronized into the other domain to return the handshakes to idle"
+scheme = "reset"
+from = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset, taken into the other domain by a reset synchronizer so that the handshakes there return to idle"
 
 [[crossing]]
 scheme = "synchroniser"
