@@ -17,7 +17,7 @@ LAYOUT_ENV = CDFA_BUILD=$(BUILD) CDFA_TECH_LEF=$(TECH_LEF) CDFA_PLAN=$(BUILD)/fl
 
 .PHONY: all tech synth floorplan grid place picture check test early ci clean
 
-all: tech synth floorplan grid place picture check
+all: tech synth floorplan grid place picture check final gds views
 
 tech: $(TECH_LEF)
 
@@ -89,6 +89,14 @@ ci:
 	$(MAKE) equiv-final
 	$(MAKE) power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
+
+# whole sign-off of the level, then the project's own checks on the same layout
+.PHONY: signoff
+signoff: tech
+	$(MAKE) final gds views power_sources
+	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
+	signoff run signoff/cdfa.toml -j 4
+	$(MAKE) check check-vt check-grid check-gds check-clocks xcheck equiv-final scan_sim
 
 clean:
 	rm -rf $(BUILD) build/platform
