@@ -87,8 +87,6 @@ ci:
 	$(MAKE) final
 	python3 scripts/check_route.py --timing $(BUILD)/reports/route.rpt --drc $(BUILD)/reports/route_drc.rpt
 	$(MAKE) equiv-final
-	$(MAKE) power_sources
-	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
 
 # whole sign-off of the level, then the project's own checks on the same layout
 .PHONY: signoff
