@@ -5,7 +5,7 @@ The first whole run of the sign-off command (``signoff run signoff/cdfa.toml -j 
 started on the layout of route 2, run 4: the final DEF and GDS of that run, the
 synthesized netlist of the same RTL, and the configuration of commit ``6516419``. The
 routed design holds about 200,000 cells and 290,000 fill cells, twice the size at which
-a whole run is known to fit this machine. The run had not ended after 62 minutes, when
+a whole run is known to fit this machine. The run had not ended after 75 minutes, when
 the session had to stop, so it has no verdict. The checks that ended:
 
 .. code-block:: text
@@ -38,7 +38,25 @@ now names them as reset crossings in place of an entry that matched nothing. The
 check could not read the RTL: one array is taken as a memory cell that the check cannot
 model, and its fallback reader does not take the package's size casts. That stays open.
 
-The timing sessions had written their reports when the run stopped:
+Later, after 74 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 32 pins over; worst clk_delay28213/A 0.4425 ns (at most 0.32)
+           fail port_buffers: 52 ports meet logic with no buffer or pad between:
+                apb_paddr[10], apb_paddr[11], apb_paddr[2], ... and 47 more
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/SS: -0.11837 ns, u_histogram.fill_valid to
+                u_store_h1.g_macro[2].u_sram.u_macro/wd_in[91]; 3449 of 53124 endpoints miss
+           fail hold/func/FF: -0.064154 ns, u_context_store.request_wdata[36] to
+                u_store_c3.g_macro[3].u_sram.u_macro/wd_in[36]; 2361 of 53114 endpoints miss
+   PASS  corners      11 of 11 items passed
+
+The slew misses are on the inputs of the clock tree's own delay buffers, which the
+branch balancing strings in series, and the port misses are inputs that reach logic
+before their first register without a buffer. The timing reports by mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -71,5 +89,5 @@ Setup misses are the histogram's requests into the H1 macro pins through the sto
 grant and the lane's lookahead into its row-bit clock gates, as in the flow's own
 report. Hold misses are at the C3 macros' write data, whose clock arrives late against
 the context store's registers, and between gated way clocks of the lanes. Not reached
-before the stop: gatesim, routing, drc, power, ir, the timing checks' verdicts, goals,
-mutants, faults and record.
+before the stop: gatesim, routing, drc, power, ir, clocks, sdc, constrained, exceptions,
+goals, mutants, faults and record.
