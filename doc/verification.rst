@@ -94,7 +94,7 @@ Runs
      - Six frames of four to six tiles, streams offered every cycle, no backpressure
      - Figures below: ``sweep_cycles`` equal to 768 x 64 / S, ``sweep_latency`` equal to
        3, ``decision_cycles`` equal to 8, ``token_rate`` equal to 2 and ``lane_rate`` at
-       least 0.972
+       least 0.996
      - 1, 2, 11
    * - ``stall``
      - stall
@@ -197,8 +197,8 @@ the last frame, and the rates are counted at the ports over the whole case.
 The sweep counters are held to the values that the cost engine's description gives for
 a sweep without stalls. The token rate must be exactly two, because the histogram takes
 two tokens every cycle once a frame's measuring window opens. The lane rate stays below
-one because of tile starts and row misses, so it is held to a floor of 0.972, just under
-the 0.9723 that the design reaches on the case. The floor is tight on purpose: a few
+one because of tile starts and row misses, so it is held to a floor of 0.996, just under
+the 0.9966 that the design reaches on the case. The floor is tight on purpose: a few
 hundred lost cycles in either lane's row cache fail the run, and the floor must be set
 again, from a passing run, whenever the lane's cache changes.
 

@@ -9,6 +9,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# every data input gets its own buffer at the pin
+buffer_ports -inputs
+
 # scan_en and the reset nets fan out to thousands of flops
 repair_design
 detailed_placement

@@ -66,11 +66,14 @@ module cdfa_context_store #(
   localparam int HELD_BITS = $clog2(REFRESH_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(REFRESH_DEPTH);
 
-  // store request register, shared by the four stores
+  // store request register; row, write and data have a copy for each store, so that
+  // each copy can stand near its macros
   logic [3:0]   request_valid;
   logic [9:0]   request_row;
   logic         request_write;
-  logic [255:0] request_wdata;
+  logic [3:0][9:0]   store_row;
+  logic [3:0]        store_write;
+  logic [3:0][255:0] store_wdata;
   logic [1:0]   request_lanes;
   logic         request_refresh;
   logic [1:0]   request_store;
@@ -153,10 +156,10 @@ module cdfa_context_store #(
 
   for (genvar store = 0; store < 4; store++) begin : g_store
     assign c_req_valid[store] = request_valid[store];
-    assign c_req_row[store] = request_row;
+    assign c_req_row[store] = store_row[store];
     assign c_req_halves[store] = 2'b11;
-    assign c_req_write[store] = request_write;
-    assign c_req_wdata[store] = request_wdata;
+    assign c_req_write[store] = store_write[store];
+    assign c_req_wdata[store] = store_wdata[store];
   end
 
   // lane slots
@@ -306,17 +309,26 @@ module cdfa_context_store #(
     end
   end
 
-  logic request_wdata_clk;
+  for (genvar store = 0; store < 4; store++) begin : g_request
+    logic wdata_clk;
 
-  cdfa_clock_gate u_request_wdata_gate (
-    .clk         (clk),
-    .enable      (rst | (request_free & issue & issue_write)),
-    .test_enable (scan_en),
-    .gated_clk   (request_wdata_clk)
-  );
+    always_ff @(posedge clk) begin
+      if (request_free & issue & (issue_store == 2'(store))) begin
+        store_row[store] <= issue_row;
+        store_write[store] <= issue_write;
+      end
+    end
 
-  always_ff @(posedge request_wdata_clk) begin
-    request_wdata <= issue_wdata;
+    cdfa_clock_gate u_wdata_gate (
+      .clk         (clk),
+      .enable      (rst | (request_free & issue & issue_write & (issue_store == 2'(store)))),
+      .test_enable (scan_en),
+      .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      store_wdata[store] <= issue_wdata;
+    end
   end
 
   // response tags, two cycles behind the grant

@@ -140,9 +140,13 @@ module cdfa_histogram
       .gated_clk   (slot_clk)
     );
 
+    beat_t entry;
+
     always_ff @(posedge slot_clk) begin
-      queue[slot] <= queue_in;
+      entry <= queue_in;
     end
+
+    assign queue[slot] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -468,27 +472,54 @@ module cdfa_histogram
   // stage never waits for a fill
   assign fill_data = fill_set ? h1_rsp_data[127:0] : h0_rsp_data[127:0];
 
-  // one word read for the fill and the write-back, which never share a cycle
+  // word reads: the fill's a cycle ahead, from the entry of the first fill stage, and the
+  // write-back's in its own cycle
+  logic [7:0][15:0] fill_word;
+  logic [7:0][15:0] early_word;
+  logic [7:0][2:0]  early_increment;
+  logic [7:0][2:0]  early_increment_q;
+
   always_comb begin
-    word_select = fill_valid ? fill_entry : writeback_entry;
+    word_select = writeback_entry;
     word_read = '0;
+    early_word = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       word_read = word_read | (entry_count[e] & {128{word_select[e]}});
+      early_word = early_word | (entry_count[e] & {128{fill_stage1_entry[e]}});
     end
+  end
+
+  // Tokens on the entry in the cycle ahead of its fill are written to the count as
+  // usual and also kept as an increment, because the word was read before them.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      early_increment[c] = '0;
+      if (update_write[0] & (|(update_entry[0] & fill_stage1_entry)) & update_lane[0][c]) begin
+        early_increment[c] = same_count ? 3'd2 : 3'd1;
+      end
+      if (update_write[1] & (|(update_entry[1] & fill_stage1_entry)) & update_lane[1][c]) begin
+        early_increment[c] = early_increment[c] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_word <= early_word;
+    early_increment_q <= early_increment;
   end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [1:0]  fill_increment;
+      logic [2:0]  fill_increment;
       logic [17:0] sum;
-      fill_increment = '0;
+      fill_increment = early_increment_q[c];
       if (update_write[0] & (|(update_entry[0] & fill_entry)) & update_lane[0][c]) begin
-        fill_increment = same_count ? 2'd2 : 2'd1;
+        fill_increment = fill_increment + (same_count ? 3'd2 : 3'd1);
       end
       if (update_write[1] & (|(update_entry[1] & fill_entry)) & update_lane[1][c]) begin
-        fill_increment = fill_increment + 2'd1;
+        fill_increment = fill_increment + 3'd1;
       end
-      sum = 18'(fill_data[c]) + 18'(word_read[c]) + 18'(fill_increment);
+      sum = 18'(fill_data[c]) + 18'(fill_word[c]) + 18'(fill_increment);
       fill_sum[c] = (sum > 18'd65535) ? 16'hFFFF : sum[15:0];
     end
   end

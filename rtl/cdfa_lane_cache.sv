@@ -1,6 +1,6 @@
 module cdfa_lane_cache #(
   parameter int WAYS = 8,
-  parameter int LOOK = 8
+  parameter int LOOK = 16
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -172,7 +172,7 @@ module cdfa_lane_cache #(
   assign flush_issue = flush_pending & issue_allow;
 
   // row of the head, selected by the hit
-  logic [WAYS-1:0] read_way;
+  logic [WAYS-1:0] read_way [SLOTS];
   logic [14:0] row [SLOTS];
   logic [5:0]  row_count;
 
@@ -180,12 +180,12 @@ module cdfa_lane_cache #(
     for (int i = 0; i < SLOTS; i++) begin
       row[i] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        row[i] = row[i] | (way_slot[w][i] & {15{read_way[w]}});
+        row[i] = row[i] | (way_slot[w][i] & {15{read_way[i][w]}});
       end
     end
     row_count = '0;
     for (int w = 0; w < WAYS; w++) begin
-      row_count = row_count | (way_count[w] & {6{read_way[w]}});
+      row_count = row_count | (way_count[w] & {6{read_way[0][w]}});
     end
   end
 
@@ -258,8 +258,17 @@ module cdfa_lane_cache #(
 
   // prefetch: first lookahead entry of the open tile or of the next whose row is neither
   // cached nor on its way. Rows of the next tile are first touches, read from the primary.
+  // The pick is registered and allocated in the next cycle. The row picked for this cycle
+  // is left out of the next pick, because it may be allocated now and only show as present
+  // afterwards.
   logic [LOOK-1:0] miss;
   logic [LOOK-1:0] pick;
+  logic            pick_any;
+  logic [9:0]      pick_row_next;
+  logic            pick_known_next;
+  logic            pick_next_next;
+  logic [1:0]      pick_bank_next;
+  logic            pick_valid;
   logic [9:0]      pick_row;
   logic            pick_known;
   logic            pick_next;
@@ -269,18 +278,40 @@ module cdfa_lane_cache #(
   logic            port_ok;
 
   always_comb begin
-    miss = {LOOK{tile_open}} & look_valid & (in_tile | in_next) & ~present;
-    pick = miss & ~(miss - LOOK'(1));
-    pick_row = '0;
-    pick_known = 1'b0;
-    pick_next = 1'b0;
-    pick_bank = '0;
     for (int j = 0; j < LOOK; j++) begin
-      pick_row = pick_row | (look_row[j] & {10{pick[j]}});
-      pick_known = pick_known | (look_known[j] & in_tile[j] & pick[j]);
-      pick_next = pick_next | (in_next[j] & pick[j]);
-      pick_bank = pick_bank | (look_bank[j] & {2{pick[j]}});
+      miss[j] = tile_open & look_valid[j] & (in_tile[j] | in_next[j]) & ~present[j]
+              & ~(pick_valid & (look_row[j] == pick_row) & (in_next[j] == pick_next));
     end
+    pick = miss & ~(miss - LOOK'(1));
+    pick_any = |miss;
+    pick_row_next = '0;
+    pick_known_next = 1'b0;
+    pick_next_next = 1'b0;
+    pick_bank_next = '0;
+    for (int j = 0; j < LOOK; j++) begin
+      pick_row_next = pick_row_next | (look_row[j] & {10{pick[j]}});
+      pick_known_next = pick_known_next | (look_known[j] & in_tile[j] & pick[j]);
+      pick_next_next = pick_next_next | (in_next[j] & pick[j]);
+      pick_bank_next = pick_bank_next | (look_bank[j] & {2{pick[j]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_any & ~issue_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_row <= pick_row_next;
+    pick_known <= pick_known_next;
+    pick_next <= pick_next_next;
+    pick_bank <= pick_bank_next;
+  end
+
+  always_comb begin
     blocked = evict_valid & (evict_row == pick_row);
     if (wbq_valid && (wbq_row == pick_row)) begin
       blocked = 1'b1;
@@ -327,7 +358,7 @@ module cdfa_lane_cache #(
         victim_index = WAY_BITS'(w);
       end
     end
-    allocate = (|miss) & ~blocked & port_ok & victim_found & ~issue_end;
+    allocate = pick_valid & tile_open & ~blocked & port_ok & victim_found & ~issue_end;
     evict_on_allocate = allocate & |(victim & way_valid & way_dirty);
   end
 
@@ -500,20 +531,29 @@ module cdfa_lane_cache #(
   // row bits in groups of 32, each on a clock gated by a mark in the group or by the clear
   localparam int GROUP = 32;
 
+  // The mark follows the eviction by a cycle. Until it lands, a pick of the evicted row is
+  // blocked by the eviction stage and then by the write-back queue.
   logic            known_clear;
-  logic [9:0]      evicted_row;
+  logic            mark_valid;
   logic [GROUP-1:0] evicted_bit;
 
   assign known_clear = rst | begin_tile;
-  assign evicted_row = way_tag[victim_index];
-  assign evicted_bit = GROUP'(1) << evicted_row[4:0];
+  assign evicted_bit = GROUP'(1) << evict_row[4:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= 1'b0;
+    end else begin
+      mark_valid <= evict_on_allocate;
+    end
+  end
 
   for (genvar g = 0; g < ROWS / GROUP; g++) begin : g_known
     logic group_clk;
 
     cdfa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (known_clear | (evict_on_allocate & (evicted_row[9:5] == 5'(g)))),
+      .enable      (known_clear | (mark_valid & (evict_row[9:5] == 5'(g)))),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
@@ -572,11 +612,11 @@ module cdfa_lane_cache #(
 
   assign accept = stage_move;
   assign insert_at = look_count - LOOK_BITS'(issue);
-  assign incoming_known = ~begin_tile & (row_known[stage_row] | (evict_on_allocate & (evicted_row == stage_row)));
+  assign incoming_known = ~begin_tile & (row_known[stage_row] | (mark_valid & (evict_row == stage_row)));
 
   always_comb begin
     for (int j = 0; j < LOOK; j++) begin
-      known_now[j] = ~begin_tile & (look_known[j] | (evict_on_allocate & (evicted_row == look_row[j])));
+      known_now[j] = ~begin_tile & (look_known[j] | (mark_valid & (evict_row == look_row[j])));
     end
   end
 
@@ -612,9 +652,12 @@ module cdfa_lane_cache #(
 
   // the row select takes its ways from a register as well. Among the ways that are valid or
   // pending the tags differ, so the select is one-hot whenever the head hits; when it does not,
-  // nothing is written and the selected row is unused.
+  // nothing is written and the selected row is unused. Each slot has its own copy of the
+  // select, to keep its fanout low.
   always_ff @(posedge clk) begin
-    read_way <= equal_next & (way_valid | way_pending);
+    for (int i = 0; i < SLOTS; i++) begin
+      read_way[i] <= equal_next & (way_valid | way_pending);
+    end
   end
 
   // the eviction stage has a row select of its own, so that a copy takes no issue cycle

@@ -96,9 +96,13 @@ module cdfa_replay_in #(
       .gated_clk   (slot_clk)
     );
 
+    logic [BEAT_BITS-1:0] entry;
+
     always_ff @(posedge slot_clk) begin
-      beat_queue[slot] <= capture_beat;
+      entry <= capture_beat;
     end
+
+    assign beat_queue[slot] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -272,9 +276,13 @@ module cdfa_replay_in #(
         .gated_clk   (slot_clk)
       );
 
+      logic [TOKEN_BITS-1:0] entry;
+
       always_ff @(posedge slot_clk) begin
-        queue[slot] <= stage_second[lane];
+        entry <= stage_second[lane];
       end
+
+      assign queue[slot] = entry;
     end
 
     always_ff @(posedge clk) begin

@@ -759,8 +759,8 @@ module cdfa_tb;
       fail($sformatf("sweep took %0d cycles, expected %0d", sweep_cycles[15:0], 49152 / score_slices));
     if (u_tokens.full_taken != u_tokens.full_offered)
       fail($sformatf("token rate %0.4f, expected 2 from beat 256 of each frame", token_rate));
-    if (lane_rate < 0.972)
-      fail($sformatf("lane rate %0.4f, below the floor of 0.972", lane_rate));
+    if (lane_rate < 0.996)
+      fail($sformatf("lane rate %0.4f, below the floor of 0.996", lane_rate));
     if (int'(sweep_latency[15:0]) != 3)
       fail($sformatf("first product %0d cycles after the first read, expected 3", sweep_latency[15:0]));
     if (decision_cycles[7:0] != 8)

@@ -20,11 +20,11 @@ Pipeline
    * - Token
      - Registers the token from the replay queue and forms ``row mod 3``
    * - Lookahead
-     - Eight tokens, head in entry 0. Each entry holds its row, symbol, alphabet size,
+     - Sixteen tokens, head in entry 0. Each entry holds its row, symbol, alphabet size,
        bank and whether the row has been written to the tile's own copy.
    * - Issue
      - Hit from the head's tag compare, made a cycle earlier. Row selected from the hit
-       way by a select registered a cycle earlier, ``fl`` and ``fh`` selected, the row
+       way by a select registered a cycle earlier (one copy of it for each boundary), ``fl`` and ``fh`` selected, the row
        adapted and written back into the way.
    * - Slot
      - ``b = fl >> 6``, ``c6 = fh >> 6``, ``b - c6`` recoded into five radix-4 digits, and
@@ -63,8 +63,9 @@ boundaries (15 bits each), the counter (6 bits) and the states valid, pending, d
 recently used and next (the way belongs to the tile after the open one). The coefficient
 contexts that one transform block codes at a time (the base-level, range and sign
 contexts of the current scan position and of its neighbours) are about four to six rows,
-and the lookahead holds up to eight further tokens, so eight ways hold the working set
-and the rows that the lookahead has already fetched. Sixteen ways would double the
+and the lookahead holds up to sixteen further tokens, of which a transform block's next
+rows are few, so eight ways hold the working set and the rows that the lookahead has
+already fetched. Sixteen ways would double the
 cache's 1,850 flip-flops and its multiplexers, and eight fit the lane's share of the
 block. The lane synthesizes to about 18,400 cells at the slow corner.
 
@@ -83,8 +84,10 @@ boundary never exceeds 32,767 and a counter never exceeds 32, and rows written b
 lane have zeros in those bits.
 
 Every cycle the first lookahead entry of the open tile or of the tile after it whose row
-is neither cached nor pending in a way of that tile is chosen. A way is allocated to it
-(tag replaced, state pending) and a read is queued. The victim is taken, in this order, from:
+is neither cached nor pending in a way of that tile is chosen and registered. In the next
+cycle a way is allocated to it (tag replaced, state pending) and a read is queued. The
+row chosen in a cycle is left out of that cycle's choice for the next, because its
+allocation shows in the ways only a cycle later. The victim is taken, in this order, from:
 
 1. a way that is neither valid nor pending;
 2. a valid way that no lookahead entry needs, in another bank than the incoming row
@@ -112,8 +115,9 @@ a copy.
      - Store L
      - Refresh target through the context store (``cs_req_target`` = 1)
 
-The lane keeps one bit per row (768 bits), set when a dirty row is evicted and cleared
-at the start of every tile. The bits are held in 24 groups of 32, each on a clock gate
+The lane keeps one bit per row (768 bits), set in the cycle after a dirty row is evicted
+and cleared at the start of every tile. Until the bit is set, the eviction stage and
+then the write-back queue hold off any read of that row. The bits are held in 24 groups of 32, each on a clock gate
 enabled by the clear or by a mark in the group. A read of a row that is in the write-back queue or in the
 eviction stage waits until its write has been granted. At most two L reads, two queued
 context-store reads and four context-store reads in all are outstanding.
@@ -205,6 +209,6 @@ and ``byte_ready`` always high. Windows open after the tile's last first touch.
      - 8 / bits a symbol (derived, not measured)
      - The byte stage takes one value a cycle
 
-A tile's first rows are read while the tile before it ends, as far as the eight entries
-of the lookahead reach. The other first touches wait for one context-store latency and
+A tile's first rows are read while the tile before it ends, as far as the sixteen
+entries of the lookahead reach. The other first touches wait for one context-store latency and
 the grant wait, at the start of a tile or of a transform block.
