@@ -66,14 +66,14 @@ module cdfa_context_store #(
   localparam int HELD_BITS = $clog2(REFRESH_DEPTH + 1);
   localparam int POINTER_BITS = $clog2(REFRESH_DEPTH);
 
-  // store request register; row, write and data have a copy for each store, so that
-  // each copy can stand near its macros
+  // store request register; row and write have a copy for each store, so that each copy
+  // can stand near its macros, where the row is decoded
   logic [3:0]   request_valid;
   logic [9:0]   request_row;
   logic         request_write;
+  logic [255:0] request_wdata;
   logic [3:0][9:0]   store_row;
   logic [3:0]        store_write;
-  logic [3:0][255:0] store_wdata;
   logic [1:0]   request_lanes;
   logic         request_refresh;
   logic [1:0]   request_store;
@@ -159,7 +159,7 @@ module cdfa_context_store #(
     assign c_req_row[store] = store_row[store];
     assign c_req_halves[store] = 2'b11;
     assign c_req_write[store] = store_write[store];
-    assign c_req_wdata[store] = store_wdata[store];
+    assign c_req_wdata[store] = request_wdata;
   end
 
   // lane slots
@@ -309,26 +309,26 @@ module cdfa_context_store #(
     end
   end
 
-  for (genvar store = 0; store < 4; store++) begin : g_request
-    logic wdata_clk;
-
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int store = 0; store < 4; store++) begin
       if (request_free & issue & (issue_store == 2'(store))) begin
         store_row[store] <= issue_row;
         store_write[store] <= issue_write;
       end
     end
+  end
 
-    cdfa_clock_gate u_wdata_gate (
-      .clk         (clk),
-      .enable      (rst | (request_free & issue & issue_write & (issue_store == 2'(store)))),
-      .test_enable (scan_en),
-      .gated_clk   (wdata_clk)
-    );
+  logic request_wdata_clk;
 
-    always_ff @(posedge wdata_clk) begin
-      store_wdata[store] <= issue_wdata;
-    end
+  cdfa_clock_gate u_request_wdata_gate (
+    .clk         (clk),
+    .enable      (rst | (request_free & issue & issue_write)),
+    .test_enable (scan_en),
+    .gated_clk   (request_wdata_clk)
+  );
+
+  always_ff @(posedge request_wdata_clk) begin
+    request_wdata <= issue_wdata;
   end
 
   // response tags, two cycles behind the grant

@@ -445,24 +445,26 @@ module cdfa_histogram
   assign update_go = update_valid;
 
   logic              same_count;
-  logic [1:0][15:0]  update_old;
-  logic [1:0][15:0]  update_new;
+  logic [1:0][7:0][15:0] update_old;
+  logic [1:0][7:0][15:0] update_new;
   logic [1:0]        update_write;
 
   always_comb begin
     same_count = (update_entry[0] == update_entry[1]) & (update_lane[0] == update_lane[1])
                & (&update_tokens);
+    // one sum for each token and count position, so that a sum fans out to the entries only
     for (int i = 0; i < 2; i++) begin
-      update_old[i] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        for (int c = 0; c < 8; c++) begin
-          update_old[i] = update_old[i]
-                        | (entry_count[e][c] & {16{update_source[i][e] & update_lane[i][c]}});
+      for (int c = 0; c < 8; c++) begin
+        update_old[i][c] = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          update_old[i][c] = update_old[i][c] | (entry_count[e][c] & {16{update_source[i][e]}});
         end
       end
     end
-    update_new[0] = add_saturate(update_old[0], same_count ? 16'd2 : 16'd1);
-    update_new[1] = add_saturate(update_old[1], 16'd1);
+    for (int c = 0; c < 8; c++) begin
+      update_new[0][c] = add_saturate(update_old[0][c], same_count ? 16'd2 : 16'd1);
+      update_new[1][c] = add_saturate(update_old[1][c], 16'd1);
+    end
     update_write[0] = update_go & update_tokens[0];
     update_write[1] = update_go & update_tokens[1] & ~same_count;
   end
@@ -472,20 +474,17 @@ module cdfa_histogram
   // stage never waits for a fill
   assign fill_data = fill_set ? h1_rsp_data[127:0] : h0_rsp_data[127:0];
 
-  // word reads: the fill's a cycle ahead, from the entry of the first fill stage, and the
-  // write-back's in its own cycle
+  // one word read of the entries for the fill, a cycle ahead of it, and for the write-back,
+  // which is never granted in that cycle
   logic [7:0][15:0] fill_word;
-  logic [7:0][15:0] early_word;
   logic [7:0][2:0]  early_increment;
   logic [7:0][2:0]  early_increment_q;
 
   always_comb begin
-    word_select = writeback_entry;
+    word_select = fill_stage1_valid ? fill_stage1_entry : writeback_entry;
     word_read = '0;
-    early_word = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       word_read = word_read | (entry_count[e] & {128{word_select[e]}});
-      early_word = early_word | (entry_count[e] & {128{fill_stage1_entry[e]}});
     end
   end
 
@@ -504,7 +503,7 @@ module cdfa_histogram
   end
 
   always_ff @(posedge clk) begin
-    fill_word <= early_word;
+    fill_word <= word_read;
     early_increment_q <= early_increment;
   end
 
@@ -539,8 +538,8 @@ module cdfa_histogram
       assign count_update[0] = update_write[0] & update_entry[0][e] & update_lane[0][c] & ~entry_fill;
       assign count_update[1] = update_write[1] & update_entry[1][e] & update_lane[1][c] & ~entry_fill;
       assign count_next = (fill_sum[c] & {16{entry_fill}})
-                        | (update_new[0] & {16{count_update[0]}})
-                        | (update_new[1] & {16{count_update[1]}});
+                        | (update_new[0][c] & {16{count_update[0]}})
+                        | (update_new[1][c] & {16{count_update[1]}});
 
       cdfa_clock_gate u_gate (
         .clk         (clk),
@@ -676,8 +675,8 @@ module cdfa_histogram
   end
 
   // The write is held while the read port uses the same macro of the same store, and
-  // in a fill cycle, which takes the word read of the entries.
-  assign writeback_blocked = fill_valid
+  // in the cycle ahead of a fill, which takes the word read of the entries.
+  assign writeback_blocked = fill_stage1_valid
                            | ((read_count != '0) & (read_head.set == writeback_set)
                               & (read_head.macro == writeback_macro));
   assign writeback_grant = writeback_valid & ~writeback_blocked

@@ -14,9 +14,10 @@ Context store
 Each cycle the issue stage picks one request in this order: a refresh write, a refresh
 read, a load write, a lane request. Loads and lane requests take turns when both wait,
 and the two lanes take turns between themselves. The chosen request is held in the
-request register, which drives ``req_valid`` of exactly one store. The row, write flag
-and write data are registered in a copy for each store, loaded only for a request to
-that store, so that each copy can be placed near its store's macros. Every request accesses both halves of the row.
+request register, which drives ``req_valid`` of exactly one store. The row and write flag
+are registered in a copy for each store, loaded only for a request to that store, so
+that each copy can be placed near the store's macros, where the row is decoded. The
+write data are shared by all four. Every request accesses both halves of the row.
 Port 0 is the highest priority of a candidate store, so a request is granted in the
 cycle after its issue. The register holds it until the grant in any case.
 

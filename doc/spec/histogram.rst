@@ -179,7 +179,9 @@ counts in the cycle of the grant, and the entry turns clean then, unless a token
 updates it in that same cycle, in which case it stays dirty and is written once more.
 The entry cannot be allocated to another word until the write is granted, so a read of
 the word can never pass its own write. The write is not requested in a cycle in which
-the read port of the same store asks for the same macro, nor in a fill cycle.
+the read port of the same store asks for the same macro, nor in the cycle ahead of a
+fill. The fill and the write data share one 128-bit read of the entries, so a miss and a
+write-back together take two cycles of it.
 
 Reads wait in a queue of four on port 1, one is issued a cycle, and at most two misses
 are allocated a cycle. Two are allocated only while the queue holds two reads or fewer.
@@ -357,8 +359,8 @@ The first three classes are the full-rate traffic. The last three stall, and the
 rates were measured in the unit testbench with seeds 1 to 3. The 16-word class holds
 more words than the 12 entries, so a third of its words miss in turn. Every token of
 the 32-word class misses and uniform traffic misses on most tokens. Each miss needs a
-fill and the write-back of a dirty word, and no write-back is requested in a fill
-cycle, so a miss takes two cycles and a beat of two misses four.
+fill and the write-back of a dirty word, and both use the one read of the entries, so
+a miss takes two cycles and a beat of two misses four.
 
 Verification
 ~~~~~~~~~~~~
