@@ -14,6 +14,9 @@ buffer_ports -inputs
 
 # scan_en and the reset nets fan out to thousands of flops
 repair_design
+
+# placed timing is judged after setup repair with ideal clocks
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

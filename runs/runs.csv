@@ -13,3 +13,7 @@ placement-s8,-0.392,-400.6,-0.010,,,
 route-2-run2,-0.296,-164.9,0.000,4610,0,
 route-2-run3,-0.129,-153.1,0.003,1790,0,93950
 route-2-run4,-0.126,-167.2,-0.075,,0,93950
+placement-4-start,-0.346,-453.0,,,,
+placement-4-run1,-0.303,-349.8,,,,
+placement-4-run2,-0.111,-3.9,,,,
+placement-4-run3,0.050,0.0,0.010,,,87674
