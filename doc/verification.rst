@@ -98,8 +98,11 @@ Runs
      - 1, 2, 11
    * - ``stall``
      - stall
-     - Traffic that exceeds the count cache and the row cache
-     - Prints ``stall_token_rate`` and ``stall_lane_rate``
+     - Traffic that exceeds the count cache and the row cache. Frame 0 opens on row 0.
+       Frame 2 is lane 0 alone on random reuse of nine rows, never more than eight in any
+       18 tokens. Frame 3 is lane 1 alone on 16-symbol rows, each symbol one of the two
+       least likely under the row as adapted so far.
+     - Prints ``stall_token_rate``, and ``stall_lane_rate`` must be at least 0.6500
      - 1, 2
    * - ``refresh``
      - refresh
@@ -163,7 +166,9 @@ Runs
      - AXI latency of 20 to 200 cycles a burst, ready 35%, read valid 50%, write response
        20%, a 700-cycle stall every 3,001 cycles, byte ready 40% with a 1,500-cycle stall
        every 4,003 cycles, token valid 70% and replay valid 80% with stall windows
-     - As every run
+     - After each stall of ``byt_tready`` of 1,000 cycles or more, the third and fourth
+       beats taken are of different lanes whenever both lanes appear among the first 12.
+       At least one stall must be judged.
      - 2, 6, 9, 19
 
 Figures
@@ -201,6 +206,18 @@ one because of tile starts and row misses, so it is held to a floor of 0.996, ju
 the 0.9966 that the design reaches on the case. The floor is tight on purpose: a few
 hundred lost cycles in either lane's row cache fail the run, and the floor must be set
 again, from a passing run, whenever the lane's cache changes.
+
+The stall run's ``stall_lane_rate`` is counted as the workload's ``lane_rate``, over
+the whole case. It is held to a floor of 0.6500, measured on the design (2,554 tokens
+taken over 3,926 offered cycles, 0.6505), so that about three lost cycles fail the run.
+One victim of the row cache chosen against the recently-used order in frame 2 costs
+nine, and the value queue's issue limit taken one value too tight in frame 3 costs
+twelve. The floor must be set again, from a passing run, whenever the lane changes.
+
+The order of the two lanes' byte beats is checked only after long stalls of
+``byt_tready``. Both lanes have then filled their output buffers, so the round robin
+must alternate. The two beats that wait in the pin registers were chosen as the stall
+began and are not judged.
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
 
@@ -262,12 +279,40 @@ Known gaps
 
 - The start state of the design is random only as far as traffic makes it. Starts from
   all ones and from random flip-flop values are left to gate simulation.
-- The order of the two lanes' byte beats and the timing of ``apb_irq`` are not checked
-  beyond what the held-load checks use. A lane that the round robin never favours still
-  gets every beat that the other lane leaves, so no run fails on it.
+- The order of the two lanes' byte beats is checked only after the backpressure run's
+  long stalls, and the timing of ``apb_irq`` only as far as the held-load checks use it.
 - The replacement order of the histogram's and the lanes' caches is seen only through the
-  workload's rates, and a change that costs fewer cycles than the lane rate's margin, or
-  that gains cycles, passes.
+  workload's and the stall case's rates, and a change that costs fewer cycles than their
+  margins, or that gains cycles, passes.
+- No case gives the lane a tile with more than eight rows in reach of its lookahead.
+  A scratch case with lane 0 alone on random reuse of eleven rows stopped the lane
+  (the watchdog expired with lane 0's bytes of that frame never sent), while ten rows
+  passed, so the stall case keeps to at most eight rows in any 18 tokens.
+- The histogram's write-back start with no candidate entry (fewer than eight free
+  entries, every busy entry still waiting for its read and no write-back waiting) was
+  never reached by any run. If it were, a zero half word would be written to row 0 of
+  set 0, which the stall case's frame 0 uses so that the totals would show it. No
+  traffic was found that holds enough reads back to reach it.
+
+Behaviour without effect at the ports
+-------------------------------------
+
+Two places in the lane were examined for a change that the ports could show and found
+to have none in the present design.
+
+- The eviction stage's row compare in the lane's prefetch block. An allocation in a
+  cycle when the eviction stage is full needs a victim that is empty, or valid, clean and
+  unneeded. An empty way exists only from the start of a tile until the first eviction,
+  and the ordinary tile change empties the eviction stage. A way is clean only between
+  its fill and the issue of the lookahead entry that it was allocated for, and that entry
+  needs it meanwhile. So the compare never decides an allocation, and holding off every
+  allocation during an eviction changes no cycle. An instrumented copy of the RTL counted
+  no cycle in which the compare decided, in the workload, stall, refresh, candidates,
+  framing, errors and backpressure runs.
+- The value queue's issue limit. The queue holds 16 values and its head register one
+  more, so the issue limit that the specification gives for the lane is one value
+  conservative. A limit one value looser can never overflow the queue, so only the rate
+  shows a change of the limit, and the stall run's floor holds it.
 - A load during an encode is checked only for the refresh target, not for the primary.
 - ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
   streams' errors, because the specification does not say whether replay tokens in

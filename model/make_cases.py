@@ -130,6 +130,38 @@ def cycling_tile(rng, rows, length, regime):
             for i in range(length)]
 
 
+def reuse_tile(rng, rows, length, regime, window=18, most=8):
+    """Random reuse of more rows than the lane caches, never more than `most` of them in
+    any `window` tokens, so that the lookahead always leaves the row cache a victim."""
+    tokens = []
+    recent = []
+    while len(tokens) < length:
+        choices = [row for row in rows if row in recent or len(set(recent)) < most]
+        row = rng.choice(choices)
+        tokens.append(token(row, draw_symbol(rng, row, regime)))
+        recent = (recent + [row])[-(window - 1):]
+    return tokens
+
+
+def costly_tile(rng, rows, length, primary):
+    """Each symbol is one of the two least likely under the row as adapted so far, so most
+    symbols emit a byte or more."""
+    adapted = {}
+    tokens = []
+    for _ in range(length):
+        row = rng.choice(rows)
+        if row not in adapted:
+            adapted[row] = list(primary[row])
+            adapted[row][model.COUNTER_SLOT] = 0
+        bounds = [32768] + adapted[row][:15] + [0]
+        nsyms = row_nsyms(row)
+        shares = [bounds[s] - bounds[s + 1] for s in range(nsyms)]
+        symbol = sorted(range(nsyms), key=lambda s: shares[s])[rng.randrange(2)]
+        model.adapt_row(adapted[row], symbol, nsyms)
+        tokens.append(token(row, symbol))
+    return tokens
+
+
 # streams
 
 def frame(tiles, mask=0, refresh_allowed=False, target=0, update_tile=0, replay="packed",
@@ -299,17 +331,28 @@ def stall():
     wide0 = [row for row in bank0 if row_nsyms(row) == 16]
     frames = []
 
-    # one bank, many rows, both halves of the histogram words
+    # one bank, many rows, both halves of the histogram words. The frame opens on row 0,
+    # whose half word is the one that a write-back without an entry would overwrite.
     rows0 = rng.sample(bank0, 24)
     rows1 = rng.sample(bank1, 24)
     frames.append(frame([
-        (0, 0, cycling_tile(rng, rows0, 240, 1)),
+        (0, 0, [token(0, 1), token(0, 0)] + cycling_tile(rng, rows0, 238, 1)),
         (1, 1, cycling_tile(rng, rows1, 240, 1)),
     ], mask=7))
     frames.append(frame([
         (0, 0, [token(wide0[i % len(wide0)], (i * 5) % 16) for i in range(240)]),
         (1, 1, cycling_tile(rng, rng.sample(bank0, 32), 240, 2)),
     ], mask=7, refresh_allowed=True, target=2, update_tile=1))
+
+    # lane 0 alone on nine rows, which makes the row cache choose victims; then lane 1 alone
+    # on costly symbols, which keeps its value queue near the issue limit. Key frames, so
+    # that C0 is the primary that costly_tile adapts from.
+    coefficient_rows = [row for row in sorted(ROW_PLACE) if row_nsyms(row) <= 4]
+    wide = [row for row in sorted(ROW_PLACE) if row_nsyms(row) == 16]
+    frames.append(frame([(2, 0, reuse_tile(rng, spread_rows(rng, 9, coefficient_rows), 800, 1))],
+                        mask=0))
+    frames.append(frame([(3, 1, costly_tile(rng, spread_rows(rng, 6, wide), 800, memory))],
+                        mask=0))
     return memory, [0, 1, 2, 3], frames
 
 

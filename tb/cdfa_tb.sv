@@ -17,6 +17,7 @@ module cdfa_tb;
   localparam logic [11:0] REG_SWEEP_LATENCY = 12'h0A4;
   localparam logic [11:0] REG_DECISION_CYCLES = 12'h0A8;
   localparam logic [31:0] ID_VALUE = 32'h4344_4641;
+  localparam real STALL_LANE_FLOOR = 0.6500;
 
   // clocks and resets
   real period_ns = 0.952;
@@ -709,6 +710,9 @@ module cdfa_tb;
     $display("%t case %s done: %0d frames, %0d and %0d bytes, %0d byte beats, %0d save bursts", $realtime,
              case_name, frames_checked, u_bytes.position[0], u_bytes.position[1], u_bytes.beats,
              u_memory.aw_count);
+    if (u_bytes.order_windows > 0)
+      $display("%t byte stalls of %0d cycles: %0d, with both lanes in the beats after them: %0d", $realtime,
+               u_bytes.order_stall_cycles, u_bytes.order_windows, u_bytes.order_judged);
   endtask
 
   task automatic run_case(input bit with_error_load);
@@ -776,6 +780,13 @@ module cdfa_tb;
       : 0.0;
     $display("FIGURE stall_token_rate %0.4f", token_rate);
     $display("FIGURE stall_lane_rate %0.4f", lane_rate);
+    $display("replay: lane 0 %0d of %0d, lane 1 %0d of %0d", u_replay.lane_taken[0], u_replay.lane_offered[0],
+             u_replay.lane_taken[1], u_replay.lane_offered[1]);
+
+    // A floor measured on the design, three cycles below its count. A row-cache victim or
+    // an issue slot lost in the one-lane frames costs more than that.
+    if (lane_rate < STALL_LANE_FLOOR)
+      fail($sformatf("lane rate %0.4f on the stall case, below the floor of %0.4f", lane_rate, STALL_LANE_FLOOR));
   endtask
 
   // error counting, from the case's own context map
@@ -882,6 +893,8 @@ module cdfa_tb;
     u_replay.stall_period = 1709;
     u_replay.stall_length = 500;
     run_case(1'b0);
+    if (u_bytes.order_judged == 0)
+      fail("no byte stall ended with both lanes in the beats after it, so the lane order went unchecked");
   endtask
 
   task automatic run_core_reset();

@@ -29,6 +29,14 @@ module cdfa_tb_byte_monitor #(
   longint cycle = 0;
   longint last_byte_cycle = 0;
 
+  // lane order after a long stall, when both lanes must have beats waiting
+  int order_stall_cycles = 1000;
+  int low_run = 0;
+  bit order_armed = 1'b0;
+  int order_lanes [$];
+  int order_windows = 0;
+  int order_judged = 0;
+
   logic        held;
   logic [63:0] held_data;
   logic [7:0]  held_keep;
@@ -89,6 +97,32 @@ module cdfa_tb_byte_monitor #(
                                || {byt_tlast, byt_tdest, byt_tuser} != held_side))
       report("beat changed while tvalid waited");
     held <= byt_tvalid && !byt_tready;
+
+    // The round robin alternates while both lanes offer. The first two beats after a stall
+    // were chosen as it began and wait in the pin registers, so the third and fourth,
+    // taken from two full lane buffers, must be of different lanes.
+    if (!byt_tready) begin
+      low_run <= low_run + 1;
+      if (low_run + 1 == order_stall_cycles) begin
+        order_armed <= 1'b1;
+        order_lanes.delete();
+        order_windows++;
+      end
+    end else begin
+      low_run <= 0;
+    end
+    if (order_armed && byt_tvalid && byt_tready) begin
+      order_lanes.push_back(int'(byt_tdest));
+      if (order_lanes.size() == 12) begin
+        order_armed <= 1'b0;
+        if (order_lanes.sum() != 0 && order_lanes.sum() != 12) begin
+          order_judged++;
+          if (order_lanes[2] == order_lanes[3])
+            report($sformatf("after a stall of %0d cycles the third and fourth beats are both of lane %0d, and the other lane follows",
+                             order_stall_cycles, order_lanes[2]));
+        end
+      end
+    end
     held_data <= byt_tdata;
     held_keep <= byt_tkeep;
     held_side <= {byt_tlast, byt_tdest, byt_tuser};
