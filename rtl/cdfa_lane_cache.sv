@@ -304,7 +304,26 @@ module cdfa_lane_cache #(
     end
   end
 
+  // ways needed by entries ahead of the pick, which all hit; a way needed only by entries
+  // behind the pick may be given up when no other is free, or a head that misses while
+  // later entries hold all ways would wait for ever
+  logic [WAYS-1:0] needed_ahead;
+  logic [WAYS-1:0] needed_ahead_next;
+  logic [LOOK-1:0] ahead;
+
+  always_comb begin
+    logic missed;
+    missed = 1'b0;
+    needed_ahead_next = '0;
+    for (int j = 0; j < LOOK; j++) begin
+      missed = missed | miss[j];
+      ahead[j] = ~missed;
+      needed_ahead_next = needed_ahead_next | (match[j] & {WAYS{ahead[j]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
+    needed_ahead <= needed_ahead_next;
     pick_row <= pick_row_next;
     pick_known <= pick_known_next;
     pick_next <= pick_next_next;
@@ -324,6 +343,7 @@ module cdfa_lane_cache #(
   logic            room;
   logic [WAYS-1:0] empty_way;
   logic [WAYS-1:0] spare;
+  logic [WAYS-1:0] spare_late;
   logic [WAYS-1:0] other_bank;
   logic [WAYS-1:0] candidates;
   logic [WAYS-1:0] victim;
@@ -336,6 +356,7 @@ module cdfa_lane_cache #(
     room = ~wbq_valid & ~evict_valid;
     empty_way = ~way_valid & ~way_pending;
     spare = way_valid & ~needed & (~way_dirty | {WAYS{room}});
+    spare_late = way_valid & ~needed_ahead & (~way_dirty | {WAYS{room}});
     for (int w = 0; w < WAYS; w++) begin
       other_bank[w] = (way_bank[w] != pick_bank);
     end
@@ -347,8 +368,10 @@ module cdfa_lane_cache #(
       candidates = spare & ~way_used;
     end else if (|(spare & other_bank)) begin
       candidates = spare & other_bank;
-    end else begin
+    end else if (|spare) begin
       candidates = spare;
+    end else begin
+      candidates = spare_late;
     end
     victim = candidates & ~(candidates - WAYS'(1));
     victim_found = |candidates;

@@ -94,7 +94,10 @@ allocation shows in the ways only a cycle later. The victim is taken, in this or
    and not recently used;
 3. the same without the bank condition;
 4. the same in another bank, recently used;
-5. any valid way that no lookahead entry needs.
+5. any valid way that no lookahead entry needs;
+6. any valid way that no entry ahead of the chosen one needs. Entries ahead of it all
+   hit, and an entry behind it whose way is taken misses again later. Without this step
+   a head that misses while the later entries need all eight ways would wait for ever.
 
 A dirty victim may be chosen only while the eviction stage and the write-back queue (one
 row) are empty. Its row is copied into the queue in the next cycle, before any read can
