@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
     set root [clock_root $inst]
     if {$root eq ""} { error "scan flop [$inst getName] has no clock port" }
     lassign [$inst getLocation] x y
-    dict lappend flops $root [list $inst $x $y]
+    dict lappend flops $root [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
     incr total
 }
 dict for {root members} $flops { puts "scan: [llength $members] scan flops on $root" }
@@ -58,8 +58,27 @@ dict set chains_of clk [expr {$chain_count - $pclk_chains}]
 if {$pclk_chains} { dict set chains_of pclk $pclk_chains }
 if {[dict size $flops] != [dict size $chains_of]} { error "scan flops on clocks [dict keys $flops]" }
 
-# order: equal slices of the x order, and in each slice a path up and down strips of 4 um
+# order: equal slices of the x order, cut into tiles 30 um high. In a tile the flops of one
+# clock net (the free clock or one gate's) follow each other, each group on a path up and
+# down strips of 4 um, so that neighbours in a chain mostly share a clock branch and the
+# shift path needs little hold repair.
 set strip [expr {4 * $dbu}]
+set tile [expr {30 * $dbu}]
+proc serpentine {members x0 strip} {
+    set strips [dict create]
+    foreach member $members {
+        dict lappend strips [expr {([lindex $member 1] - $x0) / $strip}] $member
+    }
+    set order {}
+    set upward 1
+    foreach key [lsort -integer [dict keys $strips]] {
+        set column [lsort -integer -index 2 [dict get $strips $key]]
+        if {!$upward} { set column [lreverse $column] }
+        lappend order {*}$column
+        set upward [expr {!$upward}]
+    }
+    return $order
+}
 set chains {}
 dict for {root members} $flops {
     set members [lsort -integer -index 1 $members]
@@ -70,17 +89,19 @@ dict for {root members} $flops {
         set last [expr {round(($chain + 1) * $size) - 1}]
         set slice [lrange $members $first $last]
         set x0 [lindex $slice 0 1]
-        set strips [dict create]
+        set tiles [dict create]
         foreach member $slice {
-            dict lappend strips [expr {([lindex $member 1] - $x0) / $strip}] $member
+            dict lappend tiles [expr {[lindex $member 2] / $tile}] $member
         }
         set order {}
-        set upward 1
-        foreach key [lsort -integer [dict keys $strips]] {
-            set column [lsort -integer -index 2 [dict get $strips $key]]
-            if {!$upward} { set column [lreverse $column] }
-            lappend order {*}$column
-            set upward [expr {!$upward}]
+        foreach key [lsort -integer [dict keys $tiles]] {
+            set groups [dict create]
+            foreach member [dict get $tiles $key] {
+                dict lappend groups [lindex $member 3] $member
+            }
+            foreach net [lsort [dict keys $groups]] {
+                lappend order {*}[serpentine [dict get $groups $net] $x0 $strip]
+            }
         }
         set x_sum 0
         foreach member $order { incr x_sum [lindex $member 1] }
