@@ -101,8 +101,11 @@ Runs
      - Traffic that exceeds the count cache and the row cache. Frame 0 opens on row 0.
        Frame 2 is lane 0 alone on random reuse of nine rows, never more than eight in any
        18 tokens. Frame 3 is lane 1 alone on 16-symbol rows, each symbol one of the two
-       least likely under the row as adapted so far.
-     - Prints ``stall_token_rate``, and ``stall_lane_rate`` must be at least 0.6500
+       least likely under the row as adapted so far. Frame 4 is lane 0 alone on random
+       reuse of twelve rows without a limit, and frame 5 is lane 1 alone on a rotation of
+       sixteen rows over all banks, so both give a lane more rows in reach of its
+       lookahead than its row cache has ways.
+     - Prints ``stall_token_rate``, and ``stall_lane_rate`` must be at least 0.6649
      - 1, 2
    * - ``refresh``
      - refresh
@@ -208,11 +211,24 @@ hundred lost cycles in either lane's row cache fail the run, and the floor must 
 again, from a passing run, whenever the lane's cache changes.
 
 The stall run's ``stall_lane_rate`` is counted as the workload's ``lane_rate``, over
-the whole case. It is held to a floor of 0.6500, measured on the design (2,554 tokens
-taken over 3,926 offered cycles, 0.6505), so that about three lost cycles fail the run.
+the whole case. It is held to a floor of 0.6649, measured on the design (3,632 tokens
+taken over 5,460 offered cycles, 0.6652), so that three lost cycles fail the run.
 One victim of the row cache chosen against the recently-used order in frame 2 costs
 nine, and the value queue's issue limit taken one value too tight in frame 3 costs
 twelve. The floor must be set again, from a passing run, whenever the lane changes.
+
+Frames 0 to 3 take 2,554 tokens over 3,920 cycles. Frame 4 takes 599 tokens over 621
+cycles (0.965), because random reuse brings most rows back while they are still cached.
+Frame 5 takes 479 tokens over 919 cycles (0.52), below the 0.76 that the specification
+gives for a rotation of sixteen rows (Range-coder lane, Rates). That figure is from the
+lane's unit testbench with ideal stores and a window that opens after the tile's first
+touches, while frame 5 runs on the design's own stores and counts its first touches. The
+run holds frame 5 only through the floor of the whole case.
+
+The design before the last victim choice of the row cache was added (commit 6289bd2,
+a way needed only by entries behind the pick) fails the stall run. Lane 0 stops in
+frame 4 with 358 of its 426 bytes sent, and the watchdog ends the run. The same design
+passes the stall case without frames 4 and 5, at 0.6505.
 
 The order of the two lanes' byte beats is checked only after long stalls of
 ``byt_tready``. Both lanes have then filled their output buffers, so the round robin
@@ -220,6 +236,15 @@ must alternate. The two beats that wait in the pin registers were chosen as the 
 began and are not judged.
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
+
+Four-state runs
+---------------
+
+The ten runs are also run in the four-state simulator, from the bench's file list with
+the kit's sequential cells and without their timing blocks. All ten pass there, with the
+same figures as in Verilator. The ``both_resets`` and ``backpressure`` runs end after
+231,270 and 83,728 cycles there, against 231,585 and 82,908 in Verilator, because the
+two simulators draw different random values from the same seed.
 
 Design review coverage
 ----------------------
@@ -284,15 +309,23 @@ Known gaps
 - The replacement order of the histogram's and the lanes' caches is seen only through the
   workload's and the stall case's rates, and a change that costs fewer cycles than their
   margins, or that gains cycles, passes.
-- No case gives the lane a tile with more than eight rows in reach of its lookahead.
-  A scratch case with lane 0 alone on random reuse of eleven rows stopped the lane
-  (the watchdog expired with lane 0's bytes of that frame never sent), while ten rows
-  passed, so the stall case keeps to at most eight rows in any 18 tokens.
 - The histogram's write-back start with no candidate entry (fewer than eight free
   entries, every busy entry still waiting for its read and no write-back waiting) was
   never reached by any run. If it were, a zero half word would be written to row 0 of
   set 0, which the stall case's frame 0 uses so that the totals would show it. No
   traffic was found that holds enough reads back to reach it.
+- A load during an encode is checked only for the refresh target, not for the primary.
+- ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
+  streams' errors, because the specification does not say whether replay tokens in
+  error are counted.
+- A frame check that a reset of the run overtakes is not judged, and the frames of a
+  traffic phase that a reset ends are checked only up to the reset.
+- Write responses with SLVERR are never injected, so ``ERRORS`` bit 17 is unchecked.
+- The stall run's token rate is printed but not held to a rate, and its lane rate only
+  to the floor of the whole case. The specification states its stalling rates for one
+  unit at a time, with ideal stores, and the stall case's two-lane frames (240 token
+  beats) end before the histogram's measuring window opens, so the stall run counts the
+  token rate over whole frames.
 
 Behaviour without effect at the ports
 -------------------------------------
@@ -308,19 +341,13 @@ to have none in the present design.
   needs it meanwhile. So the compare never decides an allocation, and holding off every
   allocation during an eviction changes no cycle. An instrumented copy of the RTL counted
   no cycle in which the compare decided, in the workload, stall, refresh, candidates,
-  framing, errors and backpressure runs.
+  framing, errors and backpressure runs. That count was made before the row cache's last
+  victim choice was added, which can also take a clean way that only entries behind the
+  pick need, and before the stall case had frames 4 and 5. A copy of the present RTL that
+  holds off every pick while the eviction stage is full gives the same cycle counts as
+  the design in all ten runs, and the same replay counts of both lanes in the workload
+  and stall runs.
 - The value queue's issue limit. The queue holds 16 values and its head register one
   more, so the issue limit that the specification gives for the lane is one value
   conservative. A limit one value looser can never overflow the queue, so only the rate
   shows a change of the limit, and the stall run's floor holds it.
-- A load during an encode is checked only for the refresh target, not for the primary.
-- ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
-  streams' errors, because the specification does not say whether replay tokens in
-  error are counted.
-- A frame check that a reset of the run overtakes is not judged, and the frames of a
-  traffic phase that a reset ends are checked only up to the reset.
-- Write responses with SLVERR are never injected, so ``ERRORS`` bit 17 is unchecked.
-- The stall rates are printed but not held to a rate. The specification states its
-  stalling rates for one unit at a time, with ideal stores, and the stall case's
-  frames (240 beats) end before the histogram's measuring window opens, so the stall
-  run counts the token rate over whole frames.

@@ -353,6 +353,13 @@ def stall():
                         mask=0))
     frames.append(frame([(3, 1, costly_tile(rng, spread_rows(rng, 6, wide), 800, memory))],
                         mask=0))
+
+    # more rows in reach of the lookahead than the row cache has ways: lane 0 alone on
+    # random reuse of twelve rows, then lane 1 alone on a rotation of sixteen
+    many = spread_rows(rng, 12, coefficient_rows)
+    frames.append(frame([(4, 0, reuse_tile(rng, many, 600, 2, most=len(many)))], mask=7))
+    frames.append(frame([(5, 1, cycling_tile(rng, spread_rows(rng, 16, coefficient_rows), 480, 3))],
+                        mask=7))
     return memory, [0, 1, 2, 3], frames
 
 

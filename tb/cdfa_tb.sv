@@ -17,7 +17,7 @@ module cdfa_tb;
   localparam logic [11:0] REG_SWEEP_LATENCY = 12'h0A4;
   localparam logic [11:0] REG_DECISION_CYCLES = 12'h0A8;
   localparam logic [31:0] ID_VALUE = 32'h4344_4641;
-  localparam real STALL_LANE_FLOOR = 0.6500;
+  localparam real STALL_LANE_FLOOR = 0.6649;
 
   // clocks and resets
   real period_ns = 0.952;

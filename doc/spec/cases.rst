@@ -118,11 +118,15 @@ distributions (C1 to C3) and a mildly skewed default (C0), with zero counters.
        The primaries are C0, C2, C1, C0, C2 and C0.
    * - ``stall``
      - C0 to C3
-     - 2
-     - 480 tokens a frame in two tiles. Each tile cycles over 24 or 32 distinct rows of
-       one bank with no row repeated back to back. One tile of frame 1 sends all 16
-       symbols of the 16-symbol rows of bank 0, so both halves of their histogram words
-       are counted. Frame 1 saves C2.
+     - 6
+     - Frames 0 and 1 have 480 tokens in two tiles. Each tile cycles over 24 or 32
+       distinct rows of one bank with no row repeated back to back, and frame 0 opens on
+       row 0. One tile of frame 1 sends all 16 symbols of the 16-symbol rows of bank 0,
+       so both halves of their histogram words are counted. Frame 1 saves C2. Frame 2
+       is lane 0 alone on random reuse of nine rows (800 tokens), frame 3 lane 1 alone
+       on the least likely symbols of six 16-symbol rows (800 tokens), frame 4 lane 0
+       alone on random reuse of twelve rows (600 tokens), and frame 5 lane 1 alone on a
+       rotation of sixteen rows over all banks (480 tokens).
    * - ``refresh``
      - C0 to C2
      - 2

@@ -185,7 +185,11 @@ Rates
 The rate is symbols taken per cycle while the replay queue offers a token. The figures
 are from the lane's unit testbench with one lane, the L store model granting every read
 that no write of the lane blocks, context-store reads returning after 3 to 6 cycles,
-and ``byte_ready`` always high. Windows open after the tile's last first touch.
+and ``byte_ready`` always high. Windows open after the tile's last first touch. They
+were measured on the lane with an eight-entry lookahead, before the pick was
+registered. In the top-level stall case, with the real stores and the present lane, a
+rotation of sixteen rows on one lane runs at 0.52 symbols a cycle, against the 0.76
+below; the cause has not been found.
 
 .. list-table::
    :header-rows: 1
