@@ -333,3 +333,11 @@ position m mod 2. Within a half, field j (0 to 7) is in bits 16 j + 15 : 16 j.
 .. include:: spec/context.rst
 .. include:: spec/clocking.rst
 .. include:: spec/floorplan.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6289bd2``. Its synthesis has 111,860 cells, and the
+outline computed from it (core 423.792 um x 340.200 um, die 428.112 um x 344.520 um,
+147,493 um2 of die) is fixed. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed with that reason in the run records.

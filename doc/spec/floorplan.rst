@@ -4,9 +4,9 @@ Floorplan
 The block is a rectangle with the 48 macros in three tiers above a south band of
 logic, and the process and thermal monitor's keep-out in the south-east corner. The
 floorplan script computes every coordinate from the synthesized standard-cell area and
-the macro size (16.72 um x 84.00 um), so the outline follows the netlist until RTL
-freeze and is then fixed. The figures below are those of the first synthesis of the
-full RTL, with S = 32, and are provisional.
+the macro size (16.72 um x 84.00 um), so the outline followed the netlist until RTL
+freeze and is now fixed. The figures below are those of the frozen RTL (commit
+``6289bd2``, S = 8), whose synthesis has 111,860 cells.
 
 Outline
 ~~~~~~~
@@ -23,31 +23,31 @@ flop that replaces it.
      - Value
    * - Standard-cell area
      - synthesis, with scan flops
-     - 23,329 um2
+     - 18,394 um2
    * - Macro area
      - 48 x 16.72 x 84.00
      - 67,415 um2
    * - Core outside the keep-out
      - (cells + macros) / 0.62
-     - 146,361 um2
+     - 138,402 um2
    * - Core
-     - that / (1 - 0.18 x 0.22)
-     - 152,450 um2
+     - that / (1 - 0.18 x 0.22), whole rows and sites
+     - 144,174 um2
    * - Least core height
      - (3 x 84 + 2 x 0.576 + 2 x 1.08) / 0.78
      - 327.3 um
    * - Core width x height
      - aspect ratio at most 1.25, height in whole rows
-     - 435.672 um x 349.920 um (1.245)
+     - 423.792 um x 340.200 um (1.246)
    * - Die
      - core and a 2.16 um margin on each side
-     - 439.992 um x 354.240 um
+     - 428.112 um x 344.520 um (147,493 um2)
    * - Keep-out
      - 18% of the core width by 22% of its height, to the die corner
-     - 78.46 um x 77.22 um of core
+     - 76.30 um x 75.06 um of core
 
 The aspect-ratio limit binds at this area, not the height of the tiers, so the tiers
-leave a band of 18.4 um between the top tier and the north edge of the core. Sign-off
+leave a band of 10.9 um between the top tier and the north edge of the core. Sign-off
 reads utilization over the whole core, which gives about 59.5% for the same layout
 before taps and repair buffers.
 
@@ -70,7 +70,7 @@ between them, which holds the store's muxes and data registers.
    * - Dimension
      - Value
    * - Channel between the columns of a store
-     - 20.64 um (18.48 um of rows)
+     - 19.152 um (16.99 um of rows)
    * - Gap between two stores, back to back
      - 0.432 um, no rows
    * - Tier pitch
@@ -84,7 +84,7 @@ The H0 west column stands on the west edge of the core and the L1 east column on
 east edge, and the channels take the rest of the width in equal parts. Rows narrower
 than 14 um next to a macro would get no tap, so the plan leaves none: the gaps between
 stores and between tiers are narrower than the row halo and carry no rows, and each
-channel keeps 18.48 um. Macro corners are on the 0.048 um grid of the M4 tracks, so the
+channel keeps 16.99 um. Macro corners are on the 0.048 um grid of the M4 tracks, so the
 macros' M4 pins stand on track. The floorplan stage finds each macro by its master and by
 the store in its instance name, places it, fixes it, and stops on a macro that misses
 its slot or orientation or overlaps another.
@@ -191,4 +191,5 @@ synchronizers' (``stage1`` and ``stage2`` of ``cdfa_sync`` and ``cdfa_reset_sync
 with the scan flop of the same drive and threshold voltage (``DFFHQNx1`` to ``x3``
 become ``SDFHx1`` to ``x3``), with its scan enable on ``scan_en``. Until the chains are
 stitched by location after placement, each scan input is tied to its own flop's output.
-The first full synthesis gave 28,122 flops, of which 28,102 became scan flops.
+The frozen RTL's netlist has 24,216 flops, and every one but the 20 synchronizer flops
+becomes a scan flop.
