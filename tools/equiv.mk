@@ -78,6 +78,7 @@ define equiv_pair
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(EQUIV_QUOTED_LIBS)]"; \
 	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
