@@ -150,11 +150,11 @@ array breaks the V6 spacing rule.
    * - M6 (horizontal)
      - 0.288 um
      - 5.4 um
-     - 15.8%
+     - 15.7%
    * - M7 (vertical)
      - 0.544 um
      - 8.1 um
-     - 17.9%
+     - 17.7%
 
 A strap takes every track whose minimum-width wire would come within the wide-metal
 spacing (0.072 um) of it, which is 7 tracks of 0.064 um for an M6 strap and 11 for an
@@ -163,7 +163,7 @@ either layer passes 25%.
 
 The supplies are fed at M7 points on a 40 um pitch, VDD on one grid and VSS on a grid
 offset by half a pitch in both directions, each point on the nearest strap of its net
-and none over the keep-out (95 VDD and 86 VSS points). The script writes them as the
+and none over the keep-out (95 VDD and 78 VSS points). The script writes them as the
 sign-off configuration's power sources.
 
 The plan's static drop budget is 3% a rail. The block is estimated at 390 mW (about
