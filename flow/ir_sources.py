@@ -38,18 +38,23 @@ def read_straps(def_path, layer):
     return straps
 
 
-def feed_points(straps, x_start, y_start, x_end, y_end):
-    # one point per pitch in each direction, moved onto the nearest strap that reaches it
+def feed_points(straps, x_start, y_start, bounds):
+    # one point per pitch in each direction, moved onto the nearest strap that reaches it.
+    # Lattice points up to half a pitch outside the grid are pulled onto its edge, so that
+    # each net is fed along every edge.
+    x_low, y_low, x_high, y_high = bounds
     points = []
     y = y_start
-    while y <= y_end:
+    while y <= y_high + PITCH / 2:
         x = x_start
-        while x <= x_end:
-            reaching = [strap for strap in straps if strap[1] <= y <= strap[2]]
+        y_probe = min(max(y, y_low), y_high)
+        while x <= x_high + PITCH / 2:
+            x_probe = min(max(x, x_low), x_high)
+            reaching = [strap for strap in straps if strap[1] <= y_probe <= strap[2]]
             if reaching:
-                nearest = min(reaching, key=lambda strap: abs(strap[0] - x))
-                if abs(nearest[0] - x) <= PITCH / 2:
-                    points.append((round(nearest[0], 3), round(y, 3)))
+                nearest = min(reaching, key=lambda strap: abs(strap[0] - x_probe))
+                if abs(nearest[0] - x_probe) <= PITCH / 2:
+                    points.append((round(nearest[0], 3), round(y_probe, 3)))
             x += PITCH
         y += PITCH
     return sorted(set(points))
@@ -71,9 +76,13 @@ def main():
 
     # VSS stands half a pitch off VDD in both directions
     start = (x_low + PITCH / 4, y_low + PITCH / 4)
+    def bounds(net):
+        return (min(strap[0] for strap in straps[net]), min(strap[1] for strap in straps[net]),
+                max(strap[0] for strap in straps[net]), max(strap[2] for strap in straps[net]))
+
     points = {
-        "VDD": feed_points(straps["VDD"], start[0], start[1], x_high, y_high),
-        "VSS": feed_points(straps["VSS"], start[0] + PITCH / 2, start[1] + PITCH / 2, x_high, y_high),
+        "VDD": feed_points(straps["VDD"], start[0], start[1], bounds("VDD")),
+        "VSS": feed_points(straps["VSS"], start[0] - PITCH / 2, start[1] - PITCH / 2, bounds("VSS")),
     }
     with open(args.out, "w") as out:
         out.write("[power]\n")

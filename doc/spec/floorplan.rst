@@ -163,13 +163,18 @@ either layer passes 25%.
 
 The supplies are fed at M7 points on a 40 um pitch, VDD on one grid and VSS on a grid
 offset by half a pitch in both directions, each point on the nearest strap of its net
-and none over the keep-out (95 VDD and 78 VSS points). The script writes them as the
-sign-off configuration's power sources.
+and none over the keep-out. A lattice point up to half a pitch outside the grid is
+pulled onto the grid's edge, so that each net is fed along every edge (95 VDD and 114
+VSS points). The script writes them as the sign-off configuration's power sources.
+Without the edge points the VSS lattice ended 30 to 38 um from the west and east edges,
+and the drop reached 4.30% at the H0 macros on the west edge.
 
 The plan's static drop budget is 3% a rail. The block is estimated at 390 mW (about
 310 mW of it in the macros at 6.45 mW each, an estimate because the abstracts carry no
 power), which is 560 mA a rail at the typical corner's 0.7 V and allows 21 mV of drop a
-rail. The measured drop comes from the sign-off run on the routed grid.
+rail. On the routed grid the sign-off command measures 2.61% on VDD (18.3 mV, at the C3
+macros) and 2.56% on VSS (17.9 mV, at the C1 macros), in its drop check run alone
+after the feed points were changed (sign-off 2).
 
 Clocks
 ~~~~~~
