@@ -89,4 +89,21 @@ markers as violations, and where in the layout they lie, was not found out: the 
 stopped before the check's verdict. The item stays open under ``cdfa:drc:*``.
 
 Not reached in this run: routing, drc, clocks, sdc, constrained, exceptions, goals,
-mutants, faults, record. All but drc were run next without it, as sign-off 3.
+mutants, faults, record. All but drc were run next without it, as sign-off 3
+(``--only routing,clocks,sdc,constrained,exceptions,goals,faults,slack,power,ir,mutants
+-j 4 --record``). After 85 minutes it had passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+           VDD at the 95 points of power.sources; VSS at the 114 points of power.sources
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+           survivor 94 (control): rtl/cdfa_histogram.sv:674: '|clean_candidate' stuck at 1
+           survivor 109 (control): rtl/cdfa_lane_cache.sv:334: 'evict_row == pick_row' stuck at 1
+
+Its timing audits, which the sdc, constrained and exceptions checks wait for, had run
+for 52 minutes on one thread each without ending, and clocks, goals, faults and record
+had no verdict yet.
