@@ -104,6 +104,11 @@ mutants, faults, record. All but drc were run next without it, as sign-off 3
            survivor 94 (control): rtl/cdfa_histogram.sv:674: '|clean_candidate' stuck at 1
            survivor 109 (control): rtl/cdfa_lane_cache.sv:334: 'evict_row == pick_row' stuck at 1
 
-Its timing audits, which the sdc, constrained and exceptions checks wait for, had run
-for 52 minutes on one thread each without ending, and clocks, goals, faults and record
-had no verdict yet.
+Its timing audit of func SS, which the clocks, sdc, constrained and exceptions checks
+read, ran on one thread and had not ended after 60 minutes, so those four checks ended
+on the time-out as errors. The goals check found no bench figures, because the bench was
+not in the selection (sign-off 2 measured them: lane rate 0.9966 against 1.0, the rest
+met). Faults had nothing to judge. The run wrote its five main figures to
+``runs/signoff.csv``: setup slack 0.038081 ns, hold slack 0.003426 ns, power 349.3 mW,
+wire length 2.32 m and the period. The configuration now sets ``patience = 4`` for the
+next run.

@@ -1,5 +1,7 @@
 include = ["signoff/cdfa.limits.toml", "signoff/cdfa.power.toml"]
 design = "design.json"
+# the timing audit of the routed block ran past the default time-outs (sign-off 3)
+patience = 4
 
 [files]
 synth = "build/cdfa/synth/cdfa.v"
