@@ -83,8 +83,8 @@ ci:
 	python3 model/test_model.py
 	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place check test early
-	$(MAKE) test-checks
 	$(MAKE) final
+	$(MAKE) test-checks
 	python3 scripts/check_route.py --timing $(BUILD)/reports/route.rpt --drc $(BUILD)/reports/route_drc.rpt
 	$(MAKE) equiv-final
 

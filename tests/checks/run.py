@@ -14,6 +14,7 @@ WORK = ROOT / "build/checks/tests"
 PYTHON_EXE = os.environ.get("PYTHON_EXE", sys.executable)
 TECH_LEF = ROOT / "build/platform/asap7_tech_7m.lef"
 PLACED_DB = ROOT / "build/cdfa/place/cdfa.odb"
+CTS_DB = ROOT / "build/cdfa/cts/cdfa.odb"
 MAKE = ["make", "--no-print-directory", "-f", "checks.mk", "THREADS=1"]
 
 
@@ -104,6 +105,15 @@ def main():
                       MAKE + ["check-clocks", f"CHECK_CTS_DB={PLACED_DB.relative_to(ROOT)}",
                               f"CLOCK_REPORT={report.relative_to(ROOT)}"],
                       {"CDFA_IDEAL_CLOCKS": "1", "CDFA_CLOCK_EXTRA": f"tests/checks/{extra}"}))
+
+    # the same check on the database after the clock tree, as built and with the token intake late
+    for name, expected, extra in (("tree as built", True, ""),
+                                  ("tree with the token intake 200 ps late", False, "tests/checks/clocks_tree_late.tcl")):
+        report = WORK / f"clocks_tree_{'late' if extra else 'built'}.rpt"
+        cases.append((f"clocks: {name}", expected,
+                      MAKE + ["check-clocks", f"CHECK_CTS_DB={CTS_DB.relative_to(ROOT)}",
+                              f"CLOCK_REPORT={report.relative_to(ROOT)}"],
+                      {"CDFA_CLOCK_EXTRA": extra}))
 
     # four-state reset: the RTL as it is, and a copy with the skid buffers' resets taken out
     unreset = ("cdfa_skid_buffer.sv", r"^    if \(rst\) begin", "    if (1'b0) begin")
