@@ -94,7 +94,7 @@ signoff: tech
 	$(MAKE) final gds views power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
 	signoff run signoff/cdfa.toml -j 4
-	$(MAKE) check check-vt check-grid check-gds check-clocks xcheck equiv-final scan_sim
+	$(MAKE) check check-vt check-grid check-gds check-chains check-clocks xcheck equiv-final scan_sim
 
 clean:
 	rm -rf $(BUILD) build/platform

@@ -13,10 +13,11 @@ CHECK_DEF ?= $(BUILD)/place/$(TOP).def
 CHECK_GDS ?= $(BUILD)/final/$(TOP).gds
 CHECK_CTS_DB ?= $(BUILD)/cts/$(TOP).odb
 CHECK_FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
+CHECK_CHAINS ?= $(BUILD)/scan/chains.txt
 EQUIV_STAGES ?= $(dir $(CHECK_NETLIST))stages
 CLOCK_REPORT ?= build/checks/clocks/port_clocks.rpt
 
-.PHONY: check-vt check-grid check-gds check-clocks xcheck equiv equiv-final test-checks
+.PHONY: check-vt check-grid check-gds check-chains check-clocks xcheck equiv equiv-final test-checks
 
 check-vt:
 	python3 scripts/check_vt_mix.py $(CHECK_NETLIST)
@@ -27,6 +28,10 @@ check-grid:
 
 check-gds:
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECK_GDS)
+
+# chain count, length and clocks, traced in the final netlist
+check-chains:
+	python3 scripts/check_chains.py --netlist $(CHECK_FINAL_NETLIST) --chains $(CHECK_CHAINS)
 
 # insertion and spread at the port registers, on the database after the clock tree
 check-clocks:

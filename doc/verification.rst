@@ -299,6 +299,73 @@ Design review coverage
    * - 21 core reset at minimum length with a command in the crossing
      - ``both_resets``
 
+Layout checks
+-------------
+
+The project's own checks hold the layout to the targets that the sign-off command does
+not measure. ``make check``, ``make test`` and the checks' tests (``tests/checks``, run by
+``make ci`` after the flow) run each on an input that must pass and on one that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Passing input
+     - Failing inputs
+   * - Floorplan (``scripts/check_floorplan.py``)
+     - utilization outside the keep-out, keep-out empty, pin sides, macro count, order
+       and orientation, scan flops only, routing layers up to M7
+     - the placed DEF
+     - a mirrored east macro, a token pin on the east edge, a cell in the keep-out, a flow
+       script that routes signals up to M9, a plain flop
+   * - Seven-layer technology (``scripts/check_tech_lef.py``)
+     - no layer or via above M7, nothing else removed
+     - the derived LEF
+     - the kit's LEF, a LEF with one via left over
+   * - Router result (``scripts/check_route.py``)
+     - no router marker, no negative slack that ``signoff/pending`` does not list
+     - a met report
+     - an unlisted setup miss, one router marker, an unreadable report
+   * - Vt mix (``scripts/check_vt_mix.py``)
+     - SLVT at most 25% of cells
+     - one SLVT cell in four
+     - two in four, a missing netlist
+   * - Grid track share (``scripts/check_grid_share.py``)
+     - supply straps at most 25% of the M6 and M7 tracks
+     - five M7 strap pairs in 100 um
+     - 25 pairs
+   * - Layers in the GDS (``scripts/check_gds_layers.py``)
+     - no shape above M7
+     - M1 and M7 shapes
+     - one M8 shape, a missing file
+   * - Scan chains (``scripts/check_chains.py``)
+     - 16 chains traced from ``scan_in`` to ``scan_out`` in the final netlist, each as
+       listed, one clock a chain, every scan flop once, no synchronizer flop, lengths
+       within one flop for a clock and at most 10% over the even share
+     - the final netlist
+     - a list without chain 15, chain 3 cut in the middle, chain 0 starting on a
+       ``pclk`` flop, a missing netlist
+   * - Port-register clocks (``scripts/report_port_clocks.tcl``)
+     - spread at the port registers within 5% of the period or 30 ps
+     - the clock-tree database as built
+     - the same with the token intake's clock pins 200 ps late
+   * - Four-state reset (``tb/xcheck``)
+     - no control output unknown after both resets and the histogram clear
+     - the RTL
+     - the RTL with the skid buffers' resets taken out
+   * - Equivalence of a small two-clock block
+     - the equivalence job proves the netlist equal to its RTL
+     - its synthesized netlist
+     - the netlist with one XOR gate turned XNOR
+
+The port-register check also has a case on the placed database with ideal clocks and
+every register clock pin given the same latency. It should pass and does not: with ideal
+clocks the arrival that the script reads is about 10 ns at every port register and 510 ps
+from the clock's mean, so the case stands as a listed miss (``test_port_clocks``). Its
+failing twin, with the token intake 200 ps late, fails for the same reason and so shows
+nothing about the check.
+
 Known gaps
 ----------
 

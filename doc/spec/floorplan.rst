@@ -198,3 +198,10 @@ become ``SDFHx1`` to ``x3``), with its scan enable on ``scan_en``. Until the cha
 stitched by location after placement, each scan input is tied to its own flop's output.
 The frozen RTL's netlist has 24,216 flops, and every one but the 20 synchronizer flops
 becomes a scan flop.
+
+After global placement the scan flops are stitched by location into 16 chains. Each clock
+gets chains in proportion to its flops, at least one, so that no chain mixes clocks and
+none needs a lockup latch. Within a clock the chains differ by at most one flop, and the
+longest chain may exceed the even share (scan flops over 16) by at most 10%. The frozen
+layout has 15 chains of 1,555 or 1,556 flops on ``clk`` and one of 863 on ``pclk``,
+against an even share of 1,512.

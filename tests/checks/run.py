@@ -15,6 +15,8 @@ PYTHON_EXE = os.environ.get("PYTHON_EXE", sys.executable)
 TECH_LEF = ROOT / "build/platform/asap7_tech_7m.lef"
 PLACED_DB = ROOT / "build/cdfa/place/cdfa.odb"
 CTS_DB = ROOT / "build/cdfa/cts/cdfa.odb"
+FINAL_NETLIST = ROOT / "build/cdfa/final/cdfa.v"
+CHAINS = ROOT / "build/cdfa/scan/chains.txt"
 MAKE = ["make", "--no-print-directory", "-f", "checks.mk", "THREADS=1"]
 
 
@@ -75,6 +77,29 @@ def equiv_case():
     return good, bad
 
 
+def chain_cases():
+    """A chain list without its last chain, a netlist whose chain 3 loses its middle flop's scan input, and one
+    whose chain 0 starts on a flop clocked by pclk."""
+    text = CHAINS.read_text()
+    short = WORK / "chains_15.txt"
+    short.write_text(text[:text.index("chain 15 ")])
+    chain = text[text.index("chain 3 "):text.index("chain 4 ")].splitlines()
+    flop = chain[1 + int(chain[0].split()[3]) // 2].replace("\\", "")
+    netlist = FINAL_NETLIST.read_text()
+    pattern = "(" + re.escape("\\" + flop) + r"\s*\([^;]*?\.SI\()\s*[^()\s]+\s*\)"
+    cut, count = re.subn(pattern, lambda match: match.group(1) + "1'b0)", netlist, count=1)
+    assert count == 1, f"no scan input found for {flop}"
+    cut_netlist = WORK / "final_cut.v"
+    cut_netlist.write_text(cut)
+    first = text.splitlines()[1].replace("\\", "")
+    pattern = "(" + re.escape("\\" + first) + r"\s*\([^;]*?\.CLK\()\s*[^()\s]+\s*\)"
+    mixed, count = re.subn(pattern, lambda match: match.group(1) + "pclk)", netlist, count=1)
+    assert count == 1, f"no clock pin found for {first}"
+    mixed_netlist = WORK / "final_mixed.v"
+    mixed_netlist.write_text(mixed)
+    return short, cut_netlist, mixed_netlist
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     WORK.mkdir(parents=True)
@@ -105,6 +130,16 @@ def main():
                       MAKE + ["check-clocks", f"CHECK_CTS_DB={PLACED_DB.relative_to(ROOT)}",
                               f"CLOCK_REPORT={report.relative_to(ROOT)}"],
                       {"CDFA_IDEAL_CLOCKS": "1", "CDFA_CLOCK_EXTRA": f"tests/checks/{extra}"}))
+
+    # scan chains traced in the final netlist
+    short_chains, cut_netlist, mixed_netlist = chain_cases()
+    for name, expected, netlist, chains in (("final netlist", True, FINAL_NETLIST, CHAINS),
+                                            ("chain list without chain 15", False, FINAL_NETLIST, short_chains),
+                                            ("chain 3 cut in the middle", False, cut_netlist, CHAINS),
+                                            ("chain 0 starting on a pclk flop", False, mixed_netlist, CHAINS),
+                                            ("missing netlist", False, WORK / "none.v", CHAINS)):
+        cases.append((f"chains: {name}", expected,
+                      ["python3", "scripts/check_chains.py", "--netlist", str(netlist), "--chains", str(chains)], None))
 
     # the same check on the database after the clock tree, as built and with the token intake late
     for name, expected, extra in (("tree as built", True, ""),
