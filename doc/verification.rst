@@ -219,11 +219,11 @@ twelve. The floor must be set again, from a passing run, whenever the lane chang
 
 Frames 0 to 3 take 2,554 tokens over 3,920 cycles. Frame 4 takes 599 tokens over 621
 cycles (0.965), because random reuse brings most rows back while they are still cached.
-Frame 5 takes 479 tokens over 919 cycles (0.52), below the 0.76 that the specification
-gives for a rotation of sixteen rows (Range-coder lane, Rates). That figure is from the
-lane's unit testbench with ideal stores and a window that opens after the tile's first
-touches, while frame 5 runs on the design's own stores and counts its first touches. The
-run holds frame 5 only through the floor of the whole case.
+Frame 5 takes 479 tokens over 919 cycles (0.52), a rotation of sixteen rows that the
+cache can evict a dirty row from only every three cycles. The lane's unit testbench
+reads 0.50 on the same class with ideal stores, and frame 5's own tokens read 0.51
+there, so the design's stores cost it nothing (Range-coder lane, Rates). The run holds
+frame 5 only through the floor of the whole case.
 
 The design before the last victim choice of the row cache was added (commit 6289bd2,
 a way needed only by entries behind the pick) fails the stall run. Lane 0 stops in

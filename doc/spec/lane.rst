@@ -185,36 +185,56 @@ Rates
 The rate is symbols taken per cycle while the replay queue offers a token. The figures
 are from the lane's unit testbench with one lane, the L store model granting every read
 that no write of the lane blocks, context-store reads returning after 3 to 6 cycles,
-and ``byte_ready`` always high. Windows open after the tile's last first touch. They
-were measured on the lane with an eight-entry lookahead, before the pick was
-registered. In the top-level stall case, with the real stores and the present lane, a
-rotation of sixteen rows on one lane runs at 0.52 symbols a cycle, against the 0.76
-below; the cause has not been found.
+and ``byte_ready`` always high. Windows open after the tile's last first touch. The
+first column is the present lane, the second the lane before its lookahead grew to
+sixteen entries and its pick was registered (commit ``36e96d7``). Random reuse draws
+each token's row at random from the list, and a rotation takes the rows in turn.
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic
      - Rate
+     - Eight-entry lookahead
      - Cause of stalls
    * - Coefficient traffic on up to eight rows over all banks, back-to-back symbols on
        one row
      - 1.0
+     - 1.0
      - None
-   * - Twelve rows of one bank in rotation
+   * - Random reuse of twelve rows of one bank
+     - 0.98
      - 0.93
-     - Dirty evictions, one every three cycles at most with a write-back queue of one
-       row, while reads and write-backs share the bank
-   * - Sixteen rows over all banks in rotation
+     - Dirty evictions, while reads and write-backs share the bank
+   * - Random reuse of sixteen rows over all banks
+     - 0.89
      - 0.76
-     - Dirty evictions, as above
+     - Dirty evictions
+   * - Rotation of sixteen rows over all banks
+     - 0.50
+     - 0.38
+     - Dirty evictions on two misses in three tokens
    * - Tiles of 40 symbols on six rows, every row a first touch, half of the context
        store's grants taken by the other lane
+     - 0.97
      - 0.85
      - Primary reads of rows that the lookahead sees too late, the flush
    * - Symbols of more than 8 bits on average
      - 8 / bits a symbol (derived, not measured)
+     -
      - The byte stage takes one value a cycle
+
+A dirty victim is taken only while the eviction stage and the one-row write-back queue
+are both empty, and each write-back holds them for two cycles, so the cache evicts a
+dirty row at most every three cycles. A rotation of sixteen rows through eight ways
+misses on 325 of 480 tokens, and 317 of those victims are dirty, so the rotation runs at
+about 480 / (3 x 317). No victim choice can lift it above 0.61, because even the ideal
+replacement misses on 263 of those tokens. In the top-level stall case the same rotation
+reads 0.52 on the design's stores, which cost it nothing against the ideal ones.
+
+The update tile's drain is the other stall that reaches the replay port. Its dirty ways
+are written to the refresh target at the same pace of one every three cycles, about 15
+cycles at the end of an update tile, and the next tile opens only after them.
 
 A tile's first rows are read while the tile before it ends, as far as the sixteen
 entries of the lookahead reach. The other first touches wait for one context-store latency and

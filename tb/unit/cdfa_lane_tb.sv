@@ -277,7 +277,8 @@ module cdfa_lane_tb;
 
   int row_pick [$];
 
-  task automatic add_tile(input int tile, input int rows [$], input int length, input bit update, input int repeat_pct);
+  task automatic add_tile(input int tile, input int rows [$], input int length, input bit update, input int repeat_pct,
+                          input bit rotate = 1'b0);
     row_t state [int];
     int row;
     int s;
@@ -295,6 +296,9 @@ module cdfa_lane_tb;
     for (int k = 0; k < length; k++) begin
       if (k != 0 && $urandom_range(99) >= repeat_pct) begin
         row = rows[$urandom_range(rows.size() - 1)];
+      end
+      if (rotate) begin
+        row = rows[k % rows.size()];
       end
       n = nsyms_of[row];
       if ($urandom_range(3) == 0) begin
@@ -588,7 +592,7 @@ module cdfa_lane_tb;
       errors++;
     end
 
-    // stalling: twelve rows of one bank in rotation
+    // stalling: twelve rows of one bank, drawn at random
     rows_in(list, 1, 12, 0);
     offered_cycles = 0;
     taken = 0;
@@ -602,7 +606,7 @@ module cdfa_lane_tb;
     rate = real'(taken) / real'(offered_cycles);
     $display("FIGURE lane_rate_one_bank %0.4f", rate);
 
-    // stalling: sixteen rows over all banks
+    // stalling: sixteen rows over all banks, drawn at random
     rows_in(list, 7, 16, 300);
     offered_cycles = 0;
     taken = 0;
@@ -615,6 +619,19 @@ module cdfa_lane_tb;
     wait_done("sixteen rows");
     rate = real'(taken) / real'(offered_cycles);
     $display("FIGURE lane_rate_sixteen_rows %0.4f", rate);
+
+    // stalling: the same sixteen rows taken in turn
+    offered_cycles = 0;
+    taken = 0;
+    begin
+      int first;
+      first = token_total;
+      add_tile(63, list, 2000, 0, 0, 1'b1);
+      measure("rotation", first, token_total);
+    end
+    wait_done("rotation");
+    rate = real'(taken) / real'(offered_cycles);
+    $display("FIGURE lane_rate_rotation %0.4f", rate);
 
     // stalling: first touches while the other lane takes half of the context store
     cs_grant_pct = 50;
