@@ -19,3 +19,4 @@ placement-4-run2,-0.111,-3.9,,,,
 placement-4-run3,0.050,0.0,0.010,,,87674
 route-3,0.000,0.0,0.006,10,0,88745
 signoff-2,0.038,0.0,0.003,,,
+signoff-4,0.038,0.0,0.003,,0,88745
