@@ -87,3 +87,14 @@ min = 2.0
 [[goal]]
 figure = "bench_lane_rate"
 min = 1.0
+
+# outline fixed at RTL freeze: die 428.112 um x 344.520 um from the 62% rule
+[[goal]]
+figure = "die_area_um2"
+min = 147490
+max = 147500
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+max = 1.25
