@@ -22,20 +22,31 @@ set block [ord::get_db_block]
 set share 0.05
 set least 30.0
 
-# register clock pins by instance, and each clock's mean arrival over all its registers, macros aside
+# register clock pins by instance, their arrivals, and each clock's mean arrival over all its registers, macros aside
 set clock_pin_of [dict create]
 set clock_of [dict create]
+set arrival_of [dict create]
 set mean_of [dict create]
 foreach clock [all_clocks] {
     set name [get_full_name $clock]
+    set head "($name ^) r "
     set arrivals {}
     foreach pin [all_registers -clock $name -clock_pins] {
         set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[[$db_inst getMaster] isBlock]} continue
         set inst [$db_inst getName]
+
+        # The late rise is read from the timer's arrival report, because the pin's arrival property gives the
+        # delay of the clock network alone and ignores ideal clocks and set_clock_latency.
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "no rising arrival of $name at [get_full_name $pin]: $text"
+        }
         dict set clock_pin_of $inst $pin
         dict set clock_of $inst $name
-        lappend arrivals [get_property $pin arrival_max_rise]
+        dict set arrival_of $inst $late
+        lappend arrivals $late
     }
     if {[llength $arrivals]} {
         dict set mean_of $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -140,9 +151,8 @@ foreach prefix $interfaces {
         set arrivals {}
         set slew 0.0
         foreach inst $insts {
-            set pin [dict get $clock_pin_of $inst]
-            lappend arrivals [get_property $pin arrival_max_rise]
-            set slew [expr {max($slew, [get_property $pin slew_max])}]
+            lappend arrivals [dict get $arrival_of $inst]
+            set slew [expr {max($slew, [get_property [dict get $clock_pin_of $inst] slew_max])}]
         }
         set clock_mean [dict get $mean_of $clock]
         set low [tcl::mathfunc::min {*}$arrivals]

@@ -170,7 +170,7 @@ def main():
     # a case that fails while signoff/pending lists its key stays in the run as a listed miss
     pending = ROOT / "signoff/pending"
     listed = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()} if pending.exists() else set()
-    listed_misses = {"clocks: even arrival": "test_port_clocks"}
+    listed_misses = {}
 
     passed = failed = 0
     for label, expected, command, env in cases:
