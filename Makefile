@@ -89,11 +89,13 @@ ci:
 	$(MAKE) equiv-final
 
 # whole sign-off of the level, then the project's own checks on the same layout
+SIGNOFF_ARGS ?= -j 4
+
 .PHONY: signoff
 signoff: tech
 	$(MAKE) final gds views power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
-	signoff run signoff/cdfa.toml -j 4
+	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS)
 	$(MAKE) check check-vt check-grid check-gds check-chains check-clocks xcheck equiv-final scan_sim
 
 clean:
