@@ -71,6 +71,7 @@
       "+test=refresh",
       "+test=candidates",
       "+test=framing",
+      "+test=drain_race",
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",

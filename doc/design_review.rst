@@ -155,3 +155,71 @@ check or layout run that covers it. The run names are those of the verification 
      - Serious
      - The core reset lasts at least five ``pclk`` cycles and 16 ``clk`` cycles.
      - Bench run both_resets
+
+Drain behind the next tile
+--------------------------
+
+The change that lets the update tile's drain run behind the next tile (run record Lane
+rates 3) was read against the specification before it entered the RTL, with concrete
+cases for each way in which the drain meets later work. Rows 22 to 28 give those cases.
+The lane unit bench's phases are named as in its log, and the top-level runs as in the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - The update tile is the last tile of lane 0 in a frame and its drain writes row 0
+       last. The lane goes idle in the cycle after the store's lane slot takes that
+       write, the refresh copy starts in the cycle of the store's grant and samples the
+       touched bit of row 0 before the write sets it, so row 0 is copied from the primary
+       over the update tile's row and saved.
+     - Serious
+     - ``idle`` counts a target write as outstanding for two cycles after its grant.
+     - Bench run drain_race (fails without the fix)
+   * - 23
+     - Touched map: the next tile opens and clears the lane's row bits while drain
+       writes are still queued.
+     - None found
+     - Drain writes never mark the lane's row bits, and the next tile's entries never
+       read them. The store's touched map is set by every target write.
+     - Lane unit bench, phases update drain and short after update
+   * - 24
+     - A short tile follows the update tile and ends before the drain does, and its end
+       empties the write-back queue, which holds a drain write.
+     - Serious
+     - Each queued write carries its destination, and an ordinary tile's end drops only
+       L writes.
+     - Lane unit bench, phase short after update
+   * - 25
+     - The update tile's number comes again at once, so a second update tile writes a
+       row while the first tile's older copy of that row is still draining, and the
+       drain, which goes by way index, lands the older copy last.
+     - Minor (the cases exclude the input)
+     - A tile that is the update tile opens only after the drain.
+     - Lane unit bench, phase repeated update
+   * - 26
+     - The drain's writes into the target meet the next tile's reads, and a save of the
+       target, on one single-port macro.
+     - None found
+     - The target is never the primary, the store orders the lane's writes and reads
+       in one slot, and the save waits for idle lanes, which row 22 makes exact.
+     - Bench runs refresh and drain_race
+   * - 27
+     - A core reset arrives while the drain runs behind the next tile.
+     - None found
+     - Reset empties the drain ways, the eviction stage and the queue, and the lane is
+       idle in the first cycle after it with no target write.
+     - Lane unit bench, phase reset in the drain; bench run core_reset
+   * - 28
+     - The next tile asks for the row that is draining.
+     - None found
+     - A drain way never hits, so the row is read from the primary as a first touch,
+       and a dirty victim waits for the drain.
+     - Lane unit bench, phase same row draining

@@ -94,7 +94,7 @@ Runs
      - Six frames of four to six tiles, streams offered every cycle, no backpressure
      - Figures below: ``sweep_cycles`` equal to 768 x 64 / S, ``sweep_latency`` equal to
        3, ``decision_cycles`` equal to 8, ``token_rate`` equal to 2 and ``lane_rate`` at
-       least 0.996
+       least 1.0
      - 1, 2, 11
    * - ``stall``
      - stall
@@ -128,6 +128,13 @@ Runs
        ending on row 0, an empty frame, replay offered 85% of cycles
      - As every run
      - 6, 8, 9, 19
+   * - ``drain_race``
+     - drain_race
+     - One frame with refresh. The update tile is lane 0's only tile and ends on eight
+       dirty rows, so its drain writes the target behind it and row 0, in the last way,
+       goes last. Lane 1's tile is eight symbols long and goes idle first
+     - Saved row 0 of the target is the update tile's, not the primary's
+     - 22, 26 of the drain review
    * - ``errors``
      - errors
      - Tokens in error of each kind, a header error, a saturating count

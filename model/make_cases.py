@@ -453,6 +453,23 @@ def framing():
     return memory, [0, 1, 2, 3], frames
 
 
+def drain_race():
+    # The update tile is lane 0's last tile and ends on eight dirty rows, so that its drain
+    # writes the target behind the tile and row 0, which takes the last way, goes last. The
+    # lane's idle must cover that write until the refresh copy has seen it.
+    rng = random.Random(2035)
+    memory = memory_image((0, 1, 2, 3), counters=(0, 7, 0, 0))
+    rows = [30, 41, 52, 63, 74, 0, 85, 17]
+    tokens = [token(row, draw_symbol(rng, row, 1)) for row in rows]
+    while len(tokens) < 56:
+        row = rng.choice(rows)
+        tokens.append(token(row, draw_symbol(rng, row, 1)))
+    tokens += [token(rows[-1], draw_symbol(rng, rows[-1], 1)) for _ in range(4)]
+    tiles = [(0, 0, tokens), (1, 1, coefficient_tile(rng, 8, 1, list(range(300, 400))))]
+    frames = [frame(tiles, mask=1, refresh_allowed=True, target=2, update_tile=0)]
+    return memory, [0, 1, 2], frames
+
+
 def error_tile(rng, length, regime, pool):
     tokens = coefficient_tile(rng, length, regime, pool)
     bad = [
@@ -570,11 +587,18 @@ def check_errors(result, case):
     assert max(frames[2].histogram.values()) == model.COUNT_MAX
 
 
+def check_drain_race(result, case):
+    first = result.frames[0]
+    assert first.refresh and first.target == 2 and first.primary != 2
+    assert result.memory[2 * model.ROWS][:15] != case.memory[first.primary * model.ROWS][:15]
+
+
 CHECKS = {
     "workload": check_workload,
     "refresh": check_refresh,
     "candidates": check_candidates,
     "framing": check_framing,
+    "drain_race": check_drain_race,
     "errors": check_errors,
 }
 
@@ -586,6 +610,7 @@ BUILDERS = {
     "framing": framing,
     "errors": errors,
     "reset": reset,
+    "drain_race": drain_race,
 }
 
 

@@ -76,6 +76,7 @@ module cdfa_lane_cache #(
   logic [WAYS-1:0]      way_dirty;
   logic [WAYS-1:0]      way_used;
   logic [WAYS-1:0]      way_next;
+  logic [WAYS-1:0]      way_drain;
 
   // rows written to this tile's own copy (L, or the target for the update tile)
   logic [ROWS-1:0]      row_known;
@@ -90,7 +91,9 @@ module cdfa_lane_cache #(
   logic                 evict_valid;
   logic [9:0]           evict_row;
   logic [1:0]           evict_bank;
+  logic                 evict_target;
   logic                 wbq_valid;
+  logic                 wbq_target;
   logic [9:0]           wbq_row;
   logic [1:0]           wbq_bank;
   logic [14:0]          wbq_slot [SLOTS];
@@ -166,7 +169,11 @@ module cdfa_lane_cache #(
   logic issue_end;
   logic flush_issue;
 
-  assign begin_tile = ~tile_open & ~drain & (~flush_pending | flush_issue) & look_valid[0];
+  logic update_next;
+
+  // an update tile waits for an earlier drain, which would otherwise overwrite its rows in the target
+  assign update_next = enc_refresh & (look_tile[0] == enc_update_tile);
+  assign begin_tile = ~tile_open & ~(drain & update_next) & (~flush_pending | flush_issue) & look_valid[0];
   assign issue = tile_open & look_valid[0] & hit & issue_allow;
   assign issue_end = issue & look_end[0];
   assign flush_issue = flush_pending & issue_allow;
@@ -353,8 +360,8 @@ module cdfa_lane_cache #(
   logic [WAY_BITS-1:0] victim_index;
 
   always_comb begin
-    room = ~wbq_valid & ~evict_valid;
-    empty_way = ~way_valid & ~way_pending;
+    room = ~wbq_valid & ~evict_valid & ~drain;
+    empty_way = ~way_valid & ~way_pending & ~way_drain;
     spare = way_valid & ~needed & (~way_dirty | {WAYS{room}});
     spare_late = way_valid & ~needed_ahead & (~way_dirty | {WAYS{room}});
     for (int w = 0; w < WAYS; w++) begin
@@ -385,24 +392,22 @@ module cdfa_lane_cache #(
     evict_on_allocate = allocate & |(victim & way_valid & way_dirty);
   end
 
-  // drain of the update tile's dirty rows
-  logic [WAYS-1:0]     dirty_valid;
+  // drain of the update tile's dirty rows, behind the tile that follows it
   logic [WAYS-1:0]     drain_pick;
   logic [WAY_BITS-1:0] drain_index;
   logic                drain_evict;
-  logic                drain_done;
+
+  assign drain = |way_drain;
 
   always_comb begin
-    dirty_valid = way_valid & way_dirty;
-    drain_pick = dirty_valid & ~(dirty_valid - WAYS'(1));
+    drain_pick = way_drain & ~(way_drain - WAYS'(1));
     drain_index = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (drain_pick[w]) begin
         drain_index = WAY_BITS'(w);
       end
     end
-    drain_evict = drain & (|dirty_valid) & room;
-    drain_done = drain & ~(|dirty_valid) & ~evict_valid & ~wbq_valid;
+    drain_evict = drain & ~evict_valid & ~wbq_valid;
   end
 
 
@@ -485,12 +490,14 @@ module cdfa_lane_cache #(
       way_dirty <= '0;
       way_used <= '0;
       way_next <= '0;
-    end else if ((issue_end & ~update) | drain_done) begin
+      way_drain <= '0;
+    end else if (issue_end) begin
       way_valid <= (way_valid | l_fill_hit | cs_fill_hit) & way_next;
       way_pending <= way_pending & ~(l_fill_hit | cs_fill_hit) & way_next;
       way_dirty <= '0;
       way_used <= '0;
       way_next <= '0;
+      way_drain <= (way_drain & ~(drain_pick & {WAYS{drain_evict}})) | (way_valid & (way_dirty | hit_way) & {WAYS{update}});
     end else begin
       way_used <= used_next;
       for (int w = 0; w < WAYS; w++) begin
@@ -510,7 +517,7 @@ module cdfa_lane_cache #(
           way_next[w] <= pick_next;
         end
         if (drain_evict && drain_pick[w]) begin
-          way_valid[w] <= 1'b0;
+          way_drain[w] <= 1'b0;
         end
       end
     end
@@ -530,23 +537,18 @@ module cdfa_lane_cache #(
     if (rst) begin
       tile_open <= 1'b0;
       update <= 1'b0;
-      drain <= 1'b0;
       flush_pending <= 1'b0;
     end else begin
       if (begin_tile) begin
         tile_open <= 1'b1;
-        update <= enc_refresh & (look_tile[0] == enc_update_tile);
+        update <= update_next;
       end
       if (issue_end) begin
         tile_open <= 1'b0;
         flush_pending <= 1'b1;
-        drain <= update;
       end
       if (flush_issue) begin
         flush_pending <= 1'b0;
-      end
-      if (drain_done) begin
-        drain <= 1'b0;
       end
     end
   end
@@ -743,7 +745,7 @@ module cdfa_lane_cache #(
 
   // eviction stage: the victim's data is copied a cycle after its tag is replaced
   always_ff @(posedge clk) begin
-    if (rst || (issue_end & ~update)) begin
+    if (rst) begin
       evict_valid <= 1'b0;
     end else begin
       evict_valid <= evict_on_allocate | drain_evict;
@@ -758,17 +760,22 @@ module cdfa_lane_cache #(
       evict_row <= way_tag[victim_index];
       evict_bank <= way_bank[victim_index];
     end
+    evict_target <= drain_evict | update;
   end
 
-  // write-back queue
+  // write-back queue, its entry bound for L or for the refresh target
   logic wbq_pop;
   logic cs_is_write;
 
-  assign wbq_pop = update ? (cs_req_valid & cs_req_grant & cs_is_write) : (l_wr_valid & l_wr_grant);
+  assign wbq_pop = wbq_target ? (cs_req_valid & cs_req_grant & cs_is_write) : (l_wr_valid & l_wr_grant);
 
+  // An ordinary tile's end drops an L write of its own but keeps a write to the target,
+  // which can still be draining when a short tile after the update tile ends.
   always_ff @(posedge clk) begin
-    if (rst || (issue_end & ~update)) begin
+    if (rst) begin
       wbq_valid <= 1'b0;
+    end else if (issue_end & ~update) begin
+      wbq_valid <= (evict_valid & evict_target) | (wbq_valid & wbq_target & ~wbq_pop);
     end else begin
       wbq_valid <= evict_valid | (wbq_valid & ~wbq_pop);
     end
@@ -787,6 +794,7 @@ module cdfa_lane_cache #(
   always_ff @(posedge wbq_clk) begin
     wbq_row <= evict_row;
     wbq_bank <= evict_bank;
+    wbq_target <= evict_target;
     wbq_slot <= evict_slot;
     wbq_cnt <= evict_count;
   end
@@ -802,7 +810,7 @@ module cdfa_lane_cache #(
   end
 
   // store L: the single entry is always full, so its write is offered at once
-  assign l_wr_valid = ~update & wbq_valid;
+  assign l_wr_valid = wbq_valid & ~wbq_target;
   assign l_wr_row = wbq_row;
   assign l_wr_halves = 2'b11;
   assign l_wr_data = wbq_data;
@@ -850,7 +858,7 @@ module cdfa_lane_cache #(
   logic write_waiting;
 
   assign read_waiting = (csq_count != 2'd0);
-  assign write_waiting = update & wbq_valid;
+  assign write_waiting = wbq_valid & wbq_target;
   assign cs_is_write = lock_write | (~lock_read & write_waiting);
   assign cs_req_valid = read_waiting | write_waiting;
   assign cs_req_row = cs_is_write ? wbq_row : csq_row[csq_head];
@@ -896,7 +904,20 @@ module cdfa_lane_cache #(
     end
   end
 
+  // A target write taken by the context store's lane slot reaches the store and the touched map
+  // up to three cycles later, so busy covers two cycles after it to keep the refresh copy behind it.
+  logic [1:0] write_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_tail <= '0;
+    end else begin
+      write_tail <= {write_tail[0], cs_req_valid & cs_req_grant & cs_is_write};
+    end
+  end
+
   assign busy = stage_valid | (look_count != '0) | tile_open | drain | flush_pending | evict_valid | wbq_valid |
-                (lq_count != 2'd0) | lpipe_valid[0] | lpipe_valid[1] | (csq_count != 2'd0) | (csp_count != 3'd0);
+                (|write_tail) | (lq_count != 2'd0) | lpipe_valid[0] | lpipe_valid[1] | (csq_count != 2'd0) |
+                (csp_count != 3'd0);
 
 endmodule

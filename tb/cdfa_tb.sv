@@ -763,8 +763,8 @@ module cdfa_tb;
       fail($sformatf("sweep took %0d cycles, expected %0d", sweep_cycles[15:0], 49152 / score_slices));
     if (u_tokens.full_taken != u_tokens.full_offered)
       fail($sformatf("token rate %0.4f, expected 2 from beat 256 of each frame", token_rate));
-    if (lane_rate < 0.996)
-      fail($sformatf("lane rate %0.4f, below the floor of 0.996", lane_rate));
+    if (lane_rate < 1.0)
+      fail($sformatf("lane rate %0.4f, below the floor of 1.0", lane_rate));
     if (int'(sweep_latency[15:0]) != 3)
       fail($sformatf("first product %0d cycles after the first read, expected 3", sweep_latency[15:0]));
     if (decision_cycles[7:0] != 8)
@@ -1154,6 +1154,12 @@ module cdfa_tb;
     check_error_counts();
   endtask
 
+  task automatic run_drain_race();
+    case_name = "drain_race";
+    load_case(case_name);
+    run_case(1'b0);
+  endtask
+
   task automatic run_framing();
     case_name = "framing";
     load_case(case_name);
@@ -1208,6 +1214,7 @@ module cdfa_tb;
       "refresh": run_refresh();
       "candidates": run_candidates();
       "framing": run_framing();
+      "drain_race": run_drain_race();
       "errors": run_errors();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();

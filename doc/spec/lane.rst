@@ -148,13 +148,25 @@ primary cannot change between the two tiles, because the replay intake takes no 
 a frame before that frame's encode starts.
 
 When the last token of a tile issues, the lane inserts a flush operation behind it.
-For an ordinary tile the ways of the tile, the eviction stage and the write-back queue
-are emptied in the same cycle, so no write of the old tile can reach L after the next
-tile has cleared its row bits. For the update tile every dirty way is evicted into the
-write-back queue and written to the target, and the next tile opens only when the queue
-is empty. No read of the old tile is outstanding when it ends, because a token issues
-only after its row has arrived. Only reads of next ways can be in flight, and no way is
-allocated in the cycle of the tile's last symbol.
+For an ordinary tile the ways of the tile are emptied in the same cycle, and so are the
+eviction stage and the write-back queue where they hold a write to L, so no write of the
+old tile can reach L after the next tile has cleared its row bits. No read of the old
+tile is outstanding when it ends, because a token issues only after its row has arrived.
+Only reads of next ways can be in flight, and no way is allocated in the cycle of the
+tile's last symbol.
+
+The update tile closes in the same way, and the next tile opens in the flush cycle as
+after any other tile. Its dirty ways, and the way of its last symbol, become drain ways
+instead of being emptied. A drain way matches no entry, never hits, is never a victim and
+takes no write. The drain ways are evicted one at a time into the write-back queue, at
+the pace of one every three cycles, and written to the target. Each write in the
+eviction stage and the write-back queue carries whether it goes to L or to the target,
+so the end of a short tile that follows the update tile drops only its own L writes and
+leaves the drain's target writes in place. While a drain way is left, the next tile takes
+no dirty victim, and a tile that is itself the update tile (a tile number repeated at
+once) opens only after the drain, so that its own rows reach the target last. The drain's
+writes meet the next tile's reads only on the context store, where the target is never
+the primary.
 
 ``tok_start`` is not needed by the lane, which closes a tile on ``end``. ``enc_start``,
 ``enc_primary`` and ``enc_target`` are used by the context store.
@@ -177,7 +189,10 @@ tile.
 
 ``idle`` is high when the token stage, the lookahead, the coder, the value queue, the
 byte stage and the output buffer are empty, no tile is open, no flush or drain is left,
-and no write or read is queued or outstanding.
+and no write or read is queued or outstanding. A target write is counted as outstanding
+for two cycles after the context store grants it, because the store sets the row's
+touched bit only when the write reaches the macro, and the refresh copy, which starts
+once both lanes are idle, reads that bit for row 0 in its first cycle.
 
 Rates
 ~~~~~
@@ -232,9 +247,10 @@ about 480 / (3 x 317). No victim choice can lift it above 0.61, because even the
 replacement misses on 263 of those tokens. In the top-level stall case the same rotation
 reads 0.52 on the design's stores, which cost it nothing against the ideal ones.
 
-The update tile's drain is the other stall that reaches the replay port. Its dirty ways
-are written to the refresh target at the same pace of one every three cycles, about 15
-cycles at the end of an update tile, and the next tile opens only after them.
+The update tile's drain runs behind the next tile and costs it no issue cycle unless
+the next tile needs a dirty victim before the drain ends (about 15 cycles for five
+rows). Before the drain ran behind the next tile, it held the replay port for those
+cycles and was the main loss of the workload (run records Lane rates 2 and 3).
 
 A tile's first rows are read while the tile before it ends, as far as the sixteen
 entries of the lookahead reach. The other first touches wait for one context-store latency and

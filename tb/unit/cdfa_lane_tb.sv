@@ -371,6 +371,15 @@ module cdfa_lane_tb;
     end
   end
 
+  // cycle in which each tile's last token is taken
+  longint end_taken [int];
+
+  always @(posedge clk) begin
+    if (tok_valid && tok_ready && tok_end) begin
+      end_taken[int'(tok_tile)] = cycle;
+    end
+  end
+
   // byte checker
   byte_list_t got;
   int errors = 0;
@@ -573,6 +582,120 @@ module cdfa_lane_tb;
     l_grant_pct = 100;
     byte_ready_pct = 100;
     cs_latency_max = 6;
+
+    // the update tile closes like an ordinary tile: its drain runs behind the next tile,
+    // which must take its tokens as fast after it as after an ordinary tile with the same rows
+    for (int r = 0; r < 12; r++) begin
+      int rows_next [$];
+      longint span_ordinary;
+      longint span_update;
+      cs_grant_pct = (r < 6) ? 100 : 50 + 8 * (r - 6);
+      enc_refresh <= 1'b1;
+      enc_update_tile <= 8'(131 + 4 * r);
+      rows_in(list, 7, 4, 53 * r + 9);
+      rows_in(rows_next, 7, 2, (53 * r + 400) % 768);
+      add_tile(130 + 4 * r, list, 200, 0, 30);
+      add_tile(200 + 4 * r, rows_next, 60, 0, 50);
+      add_tile(131 + 4 * r, list, 200, 1, 30);
+      add_tile(201 + 4 * r, rows_next, 60, 0, 50);
+      wait_done("update drain");
+      check_target("update drain");
+      span_ordinary = end_taken[200 + 4 * r] - end_taken[130 + 4 * r];
+      span_update = end_taken[201 + 4 * r] - end_taken[131 + 4 * r];
+      $display("update drain %0d: next tile taken in %0d cycles, %0d after an ordinary tile", r, span_update,
+               span_ordinary);
+      if (span_update > span_ordinary + 2) begin
+        $error("update drain %0d: next tile took %0d cycles after the update tile, %0d after an ordinary tile",
+               r, span_update, span_ordinary);
+        errors++;
+      end
+    end
+
+    // update tiles, each followed by a tile short enough to end during the drain
+    for (int r = 0; r < 12; r++) begin
+      cs_grant_pct = 40 + 5 * r;
+      enc_update_tile <= 8'(100 + 2 * r);
+      rows_in(list, 7, 8, 41 * r + 5);
+      add_tile(100 + 2 * r, list, 300, 1, 30);
+      add_tile(101 + 2 * r, list, 1 + (r % 3), 0, 50);
+      wait_done("short after update");
+      check_target("short after update");
+    end
+    enc_refresh <= 1'b0;
+    cs_grant_pct = 100;
+
+    // the next tile opens on the row that the update tile ended on, while that row drains
+    enc_refresh <= 1'b1;
+    for (int r = 0; r < 6; r++) begin
+      cs_grant_pct = 50 + 10 * r;
+      enc_update_tile <= 8'(140 + 3 * r);
+      list = {5 + 3 * r};
+      add_tile(140 + 3 * r, list, 120, 1, 100);
+      add_tile(141 + 3 * r, list, 1 + (r % 2), 0, 100);
+      add_tile(142 + 3 * r, list, 40, 0, 100);
+      wait_done("same row draining");
+      check_target("same row draining");
+    end
+    cs_grant_pct = 100;
+
+    // a core reset while the drain runs behind the next tile
+    for (int r = 0; r < 4; r++) begin
+      int writes_at_reset;
+      longint waited;
+      enc_update_tile <= 8'(170 + 2 * r);
+      rows_in(list, 7, 8, 61 * r + 13);
+      add_tile(170 + 2 * r, list, 160, 1, 0, 1'b1);
+      add_tile(171 + 2 * r, list, 80, 0, 30);
+      waited = 0;
+      while (!(dut.u_cache.drain && dut.u_cache.tile_open) && waited < 100000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (r) @(posedge clk);
+      $display("reset in the drain %0d: reset in cycle %0d, drain %0d, wbq %0d, tile %0d open", r, cycle,
+               dut.u_cache.drain, dut.u_cache.wbq_valid, dut.u_cache.look_tile[0]);
+      rst <= 1'b1;
+      repeat (16) @(posedge clk);
+      token_next = token_total;
+      expect_bytes.delete();
+      expect_tiles.delete();
+      expect_target.delete();
+      got = {};
+      cs_queue_data.delete();
+      cs_queue_time.delete();
+      writes_at_reset = target_writes;
+      rst <= 1'b0;
+      @(posedge clk);
+      #0.1;
+      if (!idle || cs_req_valid || l_wr_valid || l_rd_valid) begin
+        $error("reset in the drain %0d: first cycle after reset: idle %0d cs %0d l_wr %0d l_rd %0d", r, idle, cs_req_valid,
+               l_wr_valid, l_rd_valid);
+        errors++;
+      end
+      rows_in(list, 7, 6, 200 + r);
+      add_tile(190 + r, list, 100, 0, 40);
+      wait_done("after reset in the drain");
+      if (target_writes != writes_at_reset) begin
+        $error("reset in the drain %0d: %0d target writes after the reset", r, target_writes - writes_at_reset);
+        errors++;
+      end
+      $display("reset in the drain %0d: tile after the reset checked, %0d target writes after the reset", r,
+               target_writes - writes_at_reset);
+    end
+
+    // an update tile number repeated at once, which the cases exclude: the later tile's
+    // row must still win in the target
+    for (int r = 0; r < 4; r++) begin
+      int again [$];
+      enc_update_tile <= 8'(180 + r);
+      rows_in(list, 7, 8, 97 * r + 21);
+      again = {list[7 - r]};
+      add_tile(180 + r, list, 160, 1, 0, 1'b1);
+      add_tile(180 + r, again, 2, 1, 100);
+      wait_done("repeated update");
+      check_target("repeated update");
+    end
+    enc_refresh <= 1'b0;
 
     // full rate: coefficient traffic on eight rows over all banks
     rows_in(list, 7, 8, 200);
