@@ -37,7 +37,10 @@ $(BUILD)/synth/$(TOP).v: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 	mkdir -p $(dir $@) $(LOGS)
 	$(SYNTH) $(TOP) $(RTL_LIST) $(SDC_FUNC) $(dir $@) > $(LOGS)/synth.log 2>&1
 
-# floorplan, macros, pins, scan flops and taps
+# floorplan, macros, pins, scan flops and taps; the outline stays as fixed at RTL freeze,
+# whatever later netlists measure
+PLAN_ARGS ?= --cell-area 18394.4
+
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 $(BUILD)/floorplan/plan.tcl: $(BUILD)/synth/$(TOP).v scripts/floorplan.py
