@@ -87,6 +87,7 @@ ci:
 	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place check test early
 	$(MAKE) final
+	$(MAKE) $(VIEWS)/$(TOP)_func_slow.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef
 	$(MAKE) test-checks
 	python3 scripts/check_route.py --timing $(BUILD)/reports/route.rpt --drc $(BUILD)/reports/route_drc.rpt
 	$(MAKE) equiv-final

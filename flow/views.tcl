@@ -1,21 +1,20 @@
-# Each session loads one corner. With several loaded, every view takes the slow clock-to-output.
-set corner $env(CDFA_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
+source flow/corner.tcl
 set views $env(CDFA_VIEWS)
-
-# the common setup names the slow Liberty, read here at this session's corner
-rename read_liberty read_liberty_any
-proc read_liberty {file} { read_liberty_any [string map [list _SS_ _${::process}_] $file] }
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_any read_liberty
 
 read_db $build/final/cdfa.odb
 file mkdir $views
 
-# abstract, written once, from the typical session
+# abstract and netlist, written once, from the typical session
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $views/cdfa.lef
+
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $views/cdfa.v
 }
 
 # The model's SDC has no driving cell, which would otherwise add the clock port's driver to every arc.
@@ -34,3 +33,16 @@ read_spef $views/cdfa_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name cdfa_$corner $views/cdfa_$corner.lib
+
+# The netlist with taps, fill and decaps carries the supplies. They are special nets without block pins, so they
+# get ports here, last in the session, to match the abstract's pins. The database is not saved.
+if {$corner eq "typical"} {
+    set block [ord::get_db_block]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set term [odb::dbBTerm_create $net $name]
+        $term setIoType INOUT
+        $term setSigType [$net getSigType]
+    }
+    write_verilog -include_pwr_gnd $views/cdfa_physical.v
+}

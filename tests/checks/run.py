@@ -17,7 +17,9 @@ PLACED_DB = ROOT / "build/cdfa/place/cdfa.odb"
 CTS_DB = ROOT / "build/cdfa/cts/cdfa.odb"
 FINAL_NETLIST = ROOT / "build/cdfa/final/cdfa.v"
 CHAINS = ROOT / "build/cdfa/scan/chains.txt"
+VIEWS = ROOT / "build/cdfa/views"
 MAKE = ["make", "--no-print-directory", "-f", "checks.mk", "THREADS=1"]
+MAKE_VIEWS = ["make", "--no-print-directory", "THREADS=1"]
 
 
 def run(command, env=None):
@@ -100,6 +102,18 @@ def chain_cases():
     return short, cut_netlist, mixed_netlist
 
 
+def inlined_sdc():
+    """The function mode's SDC with its common file written in, as the views carried it before: it still sources
+    the sign-off command's helper."""
+    common = (ROOT / "constraints/cdfa_common.sdc").read_text()
+    text = (ROOT / "constraints/cdfa_func.sdc").read_text()
+    inlined = text.replace("source constraints/cdfa_common.sdc\n", common)
+    assert inlined != text, "no source line in the function mode's SDC"
+    path = WORK / "inlined_func.sdc"
+    path.write_text(inlined)
+    return path
+
+
 def main():
     shutil.rmtree(WORK, ignore_errors=True)
     WORK.mkdir(parents=True)
@@ -115,6 +129,13 @@ def main():
         cases.append((f"grid: {'5 M7 strap pairs' if expected else '25 M7 strap pairs'} in 100 um", expected,
                       ["python3", "scripts/check_grid_share.py", "--def", f"tests/checks/grid_{name}.def",
                        "--tech-lef", str(TECH_LEF), "--span", "die"], None))
+
+    # abstract's keep-out: an obstruction over the whole outline is cut, a pin in the keep-out fails
+    for name, expected, label in (("good", True, "obstruction over the outline"), ("pin", False, "pin in the keep-out")):
+        lef = WORK / f"keepout_{name}.lef"
+        shutil.copy(ROOT / f"tests/checks/keepout_{name}.lef", lef)
+        cases.append((f"keep-out: {label}", expected,
+                      ["python3", "scripts/cut_keepout.py", "--plan", "tests/checks/keepout_plan.json", str(lef)], None))
 
     # layers above M7
     good_gds, bad_gds = gds_cases()
@@ -166,6 +187,17 @@ def main():
                       MAKE + ["equiv", "TOP=equiv_case", "EQUIV_THREADS=1", "EQUIV_WALL_S=300",
                               f"CHECK_NETLIST={netlist.relative_to(ROOT)}", "CHECK_RTL=tests/checks/equiv_case.sv",
                               f"EQUIV_DIR=build/checks/tests/{name}"], None))
+
+    # hand-off SDC read alone on the views: as built, the mode's SDC, which sources its common file by a path that
+    # an empty folder lacks, and the inlined SDC, which sources the sign-off command's helper
+    for name, expected, sdc in (("hand-off SDC of mode func at the slow corner", True, VIEWS / "cdfa_func_slow.sdc"),
+                                ("mode SDC sourcing its common file", False, ROOT / "constraints/cdfa_func.sdc"),
+                                ("inlined SDC sourcing the sign-off helper", False, inlined_sdc())):
+        report = WORK / f"handoff_{'good' if expected else sdc.stem}.ports"
+        cases.append((f"handoff sdc: {name}", expected,
+                      MAKE_VIEWS + ["check-handoff-sdc", f"VIEWS={VIEWS.relative_to(ROOT)}",
+                                    f"HANDOFF_SDC={sdc.relative_to(ROOT)}", "HANDOFF_CORNER=slow",
+                                    f"HANDOFF_REPORT={report.relative_to(ROOT)}"], None))
 
     # a case that fails while signoff/pending lists its key stays in the run as a listed miss
     pending = ROOT / "signoff/pending"
