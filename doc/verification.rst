@@ -383,11 +383,9 @@ Known gaps
 - The replacement order of the histogram's and the lanes' caches is seen only through the
   workload's and the stall case's rates, and a change that costs fewer cycles than their
   margins, or that gains cycles, passes.
-- The histogram's write-back start with no candidate entry (fewer than eight free
-  entries, every busy entry still waiting for its read and no write-back waiting) was
-  never reached by any run. If it were, a zero half word would be written to row 0 of
-  set 0, which the stall case's frame 0 uses so that the totals would show it. No
-  traffic was found that holds enough reads back to reach it.
+- The histogram's write-back start with no candidate entry is out of reach at the
+  ports of ``cdfa`` and is tested only in the histogram's unit testbench (Surviving
+  mutants).
 - A load during an encode is checked only for the refresh target, not for the primary.
 - ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
   streams' errors, because the specification does not say whether replay tokens in
@@ -401,13 +399,79 @@ Known gaps
   beats) end before the histogram's measuring window opens, so the stall run counts the
   token rate over whole frames.
 
+Surviving mutants
+-----------------
+
+Two control mutants of the sign-off command's draw survive the ten runs. Neither has
+a test in ``cdfa_tb`` that catches it, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reached at the ports of ``cdfa``
+     - Test
+   * - 94
+     - ``|clean_candidate`` held at 1 in the histogram's write-back start
+     - Never
+     - ``+test=refused`` of the histogram's unit testbench, and its write check
+   * - 109
+     - ``evict_row == pick_row`` held at 1 in the lane cache's ``blocked``
+     - In lane 0 only, with no change of result
+     - None
+
+Mutant 94 starts a write-back when fewer than eight entries are free and no dirty
+entry is left to write. The write then takes no entry, and zeros go to row 0, half 0 of
+set 0. That state needs five busy entries in one cycle and, in the next, no dirty entry
+besides the one being written. One write-back is granted a cycle, and a fill turns its
+entry dirty. With the write-back stage empty, the cycle before holds at most one dirty
+entry and so four pending reads without a fill, which means three queued reads and one
+granted the cycle before. A write-back is never granted in the cycle ahead of a fill,
+so that dirty entry would still be waiting. With a write-back granted, no read was
+granted the cycle before. In ``cdfa`` the read port is granted whenever it asks, because
+the histogram's two ports come ahead of the sweep's in the store, the write-back is
+held off the macro that the read queue's head needs, and the clear after a core reset
+ends before a frame opens. No read was then waiting, so at least four entries were
+dirty and two of them are still candidates. The argument was not checked by a formal
+tool.
+
+The unit testbench drives the store ports itself and can refuse reads. Its
+``+test=refused`` run counts row 0, fills the cache with words of bank 2, waits until
+four of them are left dirty, and then refuses every read of set 0 for 40 cycles while
+twelve words of bank 1 miss. The store model fails any write that lowers a stored
+count, since counts only rise between clears and a write-back carries the stored word
+plus tokens. The frozen RTL passes the run in Verilator and in the four-state simulator,
+and the RTL with the mutant fails both, with the write check (set 0, row 0, symbol 1
+written as 0 over 4) and then the count check at the frame's end (two counts differ).
+The ``random`` runs with seeds 1 to 3 and the ``saturate`` run pass with the write check.
+
+Mutant 109 holds every allocation of the prefetch while the eviction stage is full,
+where the design holds only one for the row being evicted. Its only effect is that one
+read starts a cycle later, so it can show only in timing. A copy of the RTL that counts
+the cycles in which the compare decides an allocation found none in lane 1 (where the
+sign-off command places the mutant) in any of the ten runs, nor in the workload, stall,
+refresh, backpressure, framing and candidates runs with seeds 2 to 7. Lane 0 had one
+such cycle, in the stall run. With the update tile's drain behind the next tile (run
+record Lane rates 3), lane 0 had nine in the ten runs and lane 1 none. The mutant on
+lane 1, and on lane 0, gave the same bytes, figures and run lengths as the design in
+all ten runs, both before and after the drain change. Port activity cycle by cycle was
+compared only for the mutant on lane 0 before the drain change. It was the same in the
+workload run. In the stall run two replay beats were taken nine cycles earlier, one
+byte beat a cycle later, and ``rpl_tready`` was low for one more cycle near the end,
+which left the run's length and rate as they were. The specification gives rates, not
+cycle timing, so no check of the bench can fail on that. Because lane 0 reaches the
+state, no assertion can show it unreachable, and the mutant stays a survivor.
+
 Behaviour without effect at the ports
 -------------------------------------
 
 Two places in the lane were examined for a change that the ports could show and found
 to have none in the present design.
 
-- The eviction stage's row compare in the lane's prefetch block. An allocation in a
+- The eviction stage's row compare in the lane's prefetch block. The account below
+  predates the last victim choice, and the compare does decide a few allocations in the
+  present design (Surviving mutants). An allocation in a
   cycle when the eviction stage is full needs a victim that is empty, or valid, clean and
   unneeded. An empty way exists only from the start of a tile until the first eviction,
   and the ordinary tile change empties the eviction stage. A way is clean only between

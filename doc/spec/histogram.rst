@@ -384,5 +384,9 @@ all 12,288 counts of the set with the reference, and it checks ``frame_open``,
    * - ``+test=saturate``
      - 72,000 tokens on row 9 that take one count past 65,535, then uniform traffic that
        evicts the word, then 200 more tokens on the saturated count, added in the fill
+   * - ``+test=refused``
+     - Row 0 counted, the cache filled with words of bank 2 until four are left dirty,
+       then every read of set 0 refused for 40 cycles while twelve words of bank 1 miss.
+       The store model fails any write that lowers a stored count
    * - ``+bad_reference``
      - Adds one to a count of the reference, so that the run must fail

@@ -113,6 +113,7 @@ module cdfa_histogram_tb;
   logic [1:0]  stage1_valid;
   logic [1:0][127:0] stage1_data;
   int          busy_percent = 0;
+  logic [1:0]  read_hold = '0;
   int          clear_delay [2];
   int          cycle = 0;
 
@@ -122,7 +123,7 @@ module cdfa_histogram_tb;
       same_macro = row_macro(req_row[s][0], req_halves[s][0][1])
                 == row_macro(req_row[s][1], req_halves[s][1][1]);
       req_grant[s][0] = req_valid[s][0] & ~busy[s][0];
-      req_grant[s][1] = req_valid[s][1] & ~busy[s][1] & ~(req_grant[s][0] & same_macro);
+      req_grant[s][1] = req_valid[s][1] & ~busy[s][1] & ~read_hold[s] & ~(req_grant[s][0] & same_macro);
     end
   end
 
@@ -153,6 +154,14 @@ module cdfa_histogram_tb;
       if (req_grant[s][0]) begin
         if (~req_write[s][0] | ($countones(req_halves[s][0]) != 1)) begin
           $error("write port request malformed");
+        end
+        // counts only rise between clears, and a write-back carries the stored word plus tokens
+        for (int j = 0; j < 8; j++) begin
+          if (~rst & (req_wdata[s][0][16*j +: 16] < store[s][req_row[s][0]][8*req_halves[s][0][1] + j])) begin
+            $error("set %0d row %0d symbol %0d written lower, %0d over %0d", s, req_row[s][0],
+                   8*req_halves[s][0][1] + j, req_wdata[s][0][16*j +: 16], store[s][req_row[s][0]][8*req_halves[s][0][1] + j]);
+            failures++;
+          end
         end
         for (int j = 0; j < 8; j++) begin
           store[s][req_row[s][0]][8*req_halves[s][0][1] + j] <= req_wdata[s][0][16*j +: 16];
@@ -574,6 +583,29 @@ module cdfa_histogram_tb;
         for (int b = 0; b < 100; b++) begin
           frame_beat(make_token(0, 9, 2), make_token(0, 9, 2), 2'b11, b == 99);
         end
+        wait_settled(generated_frames);
+      end
+      "refused": begin
+        // Row 0 is counted and written back, four dirty words of bank 2 stay cached, and
+        // reads of set 0 are then refused while a burst of bank 1 words misses. The four
+        // write-backs leave no dirty word while fewer than eight entries are free.
+        begin_frame(16'h0000, 1'b0);
+        for (int b = 0; b < 4; b++) begin
+          frame_beat(make_token(0, 0, 1), make_token(0, 0, 6), 2'b11, 1'b0);
+        end
+        for (int b = 0; b < 24; b++) begin
+          frame_beat(make_token(0, 6 * b + 2, 3), make_token(0, 6 * b + 5, 4), 2'b11, 1'b0);
+        end
+        while (beats.size() != 0) begin
+          @(posedge clk);
+        end
+        repeat (60) @(posedge clk);
+        read_hold[0] = 1'b1;
+        for (int b = 0; b < 6; b++) begin
+          frame_beat(make_token(0, 6 * b + 1, 2), make_token(0, 6 * b + 4, 5), 2'b11, b == 5);
+        end
+        repeat (40) @(posedge clk);
+        read_hold[0] = 1'b0;
         wait_settled(generated_frames);
       end
       default: begin
