@@ -402,8 +402,8 @@ Known gaps
 Surviving mutants
 -----------------
 
-Two control mutants of the sign-off command's draw survive the ten runs. Neither has
-a test in ``cdfa_tb`` that catches it, for the reasons below.
+Three mutants of the sign-off command's draw survive the bench runs, two of them
+control mutants. None has a test in ``cdfa_tb`` that catches it, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +420,18 @@ a test in ``cdfa_tb`` that catches it, for the reasons below.
      - ``evict_row == pick_row`` held at 1 in the lane cache's ``blocked``
      - In lane 0 only, with no change of result
      - None
+   * - 11
+     - ``op_valid`` held at 1 in the coder's ``op_valid & op_flush``
+     - Never
+     - An assertion of the lane unit testbench that ``op_flush`` never stands without
+       ``op_valid``
+
+Mutant 11 appeared in the draw of the RTL with the drain behind the next tile (run of
+``--only design,bench,coverage,mutants,rtl`` on commit ``e72c80f``). The cache registers
+``op_flush`` from its flush issue and ``op_valid`` from its issue or flush issue, so
+``op_flush`` never stands without ``op_valid`` and the gate in the coder never decides.
+The lane unit testbench asserts that, and the assertion failed three times on a scratch
+copy of the RTL in which ``op_valid`` leaves out the flush issue.
 
 Mutant 94 starts a write-back when fewer than eight entries are free and no dirty
 entry is left to write. The write then takes no entry, and zeros go to row 0, half 0 of

@@ -371,6 +371,15 @@ module cdfa_lane_tb;
     end
   end
 
+  // The coder takes op_flush only with op_valid, and the cache raises op_flush only with
+  // op_valid, so the coder's gate of one by the other has no state in which it decides.
+  always @(posedge clk) begin
+    if (!rst && dut.op_flush && !dut.op_valid) begin
+      $error("op_flush without op_valid");
+      errors++;
+    end
+  end
+
   // cycle in which each tile's last token is taken
   longint end_taken [int];
 
