@@ -334,10 +334,244 @@ position m mod 2. Within a half, field j (0 to 7) is in bits 16 j + 15 : 16 j.
 .. include:: spec/clocking.rst
 .. include:: spec/floorplan.rst
 
+Planned size
+------------
+
+The unit sizes of the plan were estimates made before the first synthesis. At S = 8
+they add up to 50,600 cells and the 48 macros, and the requirements expected about
+48,000 placed instances at that S and about 79,000 at S = 32. The design at S = 8, the
+smallest value of the range, is more than twice that size.
+
+The synthesized netlist of the frozen RTL, as sign-off 4 read it, holds 111,922
+standard cells and the 48 macros, 24,216 of the cells registers. The count of 111,860
+that the run records give for commit ``abe0ae6`` is that of the RTL before its last
+change. Route 3 takes the netlist to 134,744 cells, macros included, without its
+17,884 taps and 363,580 fill and decap cells.
+
+The table is written by ``scripts/count_units.py``:
+
+.. code-block:: text
+
+   python3 scripts/count_units.py --synth build/cdfa/synth/cdfa.v --routed build/cdfa/final/cdfa.v
+
+Synthesis flattens the design. Registers, clock gates and macros keep their
+hierarchical names (``u_lane1.u_cache...``), but the gates between them do not, so the
+script gives each unnamed gate to the unit that most of its fan-out reaches, through
+buffers and other unnamed gates. A gate that feeds two units is counted once, in the
+larger share, so the border between units is approximate. Cells that the layout adds
+are known by their name prefixes: ``rebuffer``, ``remap``, ``load_slew`` and ``input``
+for repair, ``hold`` for hold buffers, ``clkbuf`` and ``clk_`` for the clock tree, and
+``u_icg_`` after a clock gate's name for the tree's copies of that gate. The Routed
+column counts, in the same way, the synthesized cells that each unit keeps after
+resizing and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Planned
+     - Synthesized
+     - Registers
+     - Clock gates
+     - Routed
+   * - Token intake
+     - 1,000
+     - 552
+     - 226
+     - 0
+     - 554
+   * - Context mappers (token and replay)
+     - 1,000
+     - 1,716
+     - 112
+     - 0
+     - 1,708
+   * - Histogram
+     - 7,000
+     - 10,991
+     - 2,482
+     - 100
+     - 10,568
+   * - Score slices (8)
+     - 9,200
+     - 6,167
+     - 1,000
+     - 8
+     - 6,077
+   * - Cost engine without its slices
+     - 1,500
+     - 4,404
+     - 1,059
+     - 0
+     - 4,370
+   * - Lanes (2)
+     - 18,000
+     - 43,217
+     - 9,284
+     - 66
+     - 42,044
+   * - of which lane row caches
+     -
+     - 36,085
+     - 7,666
+     - 66
+     - 35,075
+   * - of which lane range coders
+     -
+     - 2,265
+     - 372
+     - 0
+     - 2,212
+   * - of which lane byte packing
+     -
+     - 4,867
+     - 1,246
+     - 0
+     - 4,757
+   * - Replay intake
+     - 800
+     - 1,501
+     - 991
+     - 24
+     - 1,494
+   * - Byte output
+     - 800
+     - 1,894
+     - 498
+     - 0
+     - 1,785
+   * - Context store control
+     - 1,200
+     - 7,079
+     - 2,524
+     - 6
+     - 7,137
+   * - AXI4 manager
+     - 2,500
+     - 4,219
+     - 1,410
+     - 0
+     - 4,184
+   * - Registers and crossings
+     - 2,000
+     - 6,013
+     - 1,900
+     - 0
+     - 5,998
+   * - Frame control
+     - 800
+     - 637
+     - 196
+     - 0
+     - 640
+   * - Stores (8), without macros
+     - 4,800
+     - 23,417
+     - 2,534
+     - 0
+     - 22,362
+   * - of which histogram stores H0 and H1
+     -
+     - 6,138
+     - 532
+     - 0
+     - 5,936
+   * - of which candidate stores C0 to C3
+     -
+     - 12,506
+     - 1,532
+     - 0
+     - 12,005
+   * - of which lane stores L0 and L1
+     -
+     - 4,773
+     - 470
+     - 0
+     - 4,421
+   * - Port logic at the top level
+     -
+     - 113
+     - 0
+     - 0
+     - 132
+   * - Logic that drives nothing
+     -
+     - 0
+     - 0
+     - 0
+     - 6
+   * - Tie cells
+     -
+     - 2
+     - 0
+     - 0
+     - 200
+   * - SRAM macros
+     - 48
+     - 48
+     - 0
+     - 0
+     - 48
+   * - Repair buffers and remapped gates
+     -
+     - 0
+     - 0
+     - 0
+     - 18,098
+   * - Hold buffers
+     -
+     - 0
+     - 0
+     - 0
+     - 4,647
+   * - Clock tree buffers
+     -
+     - 0
+     - 0
+     - 0
+     - 2,452
+   * - Clock gate copies
+     -
+     - 0
+     - 0
+     - 0
+     - 240
+   * - Total
+     - 50,648
+     - 111,970
+     - 24,216
+     - 204
+     - 134,744
+
+The lanes take 39% of the synthesized cells, and their row caches alone 36,085. A
+cache holds its rows in flops (3,833 registers a lane) with the hit, victim and
+forwarding logic around them, where the plan had allowed 9,000 cells for a whole lane.
+The stores take 23,417 cells against 4,800 planned, because every macro input is an
+AND-OR over the store's ports for 128 data bits, the address and the enables, and the
+read data are registered in the channel. The histogram's 12-word count cache, the
+context store's per-store request copies, and the two copies of the
+configuration image in the register unit are the other large excesses. The score slices
+are below the plan, at 771 cells a slice.
+
+Scan adds no cell, because the floorplan stage swaps every flop except the 20 of the
+synchronizers for a scan flop one for one. It raises the standard-cell area from
+15,259 um2 to 18,394 um2, the area from which the outline was computed. Synthesis
+places 204 clock gates, and the clock tree adds 240 copies of them and 2,452 buffers.
+Repair adds 18,098 buffers and remapped gates and hold fixing 4,647 buffers. With
+198 added tie cells, the layout adds 25,635 cells in all.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6289bd2``. Its synthesis has 111,860 cells, and the
-outline computed from it (core 423.792 um x 340.200 um, die 428.112 um x 344.520 um,
-147,493 um2 of die) is fixed. A later RTL change needs a reason from a report, a review
-finding or a failing test, and is listed with that reason in the run records.
+The RTL was frozen at commit ``6289bd2``. Its synthesis has 111,922 cells and
+18,394.4 um2 of standard cells, and the outline computed from that area (core
+423.792 um x 340.200 um, die 428.112 um x 344.520 um, 147,493 um2 of die) is fixed: the
+floorplan plans for that area whatever a later netlist measures. A later RTL change
+needs a reason from a report, a review finding or a failing test, and is listed with
+that reason in the run records.
+
+One change has been made since. The update tile's drain runs behind the next tile
+(commit ``e72c80f``), for the failing goal ``bench_lane_rate`` of sign-off 4 (workload
+0.9966 against at least 1.0), with the two fixes that the drain rows of the design
+review give (run records Lane rates 2 and 3, and Lane drain). The RTL is frozen again at
+commit ``e72c80f``.
