@@ -20,3 +20,4 @@ placement-4-run3,0.050,0.0,0.010,,,87674
 route-3,0.000,0.0,0.006,10,0,88745
 signoff-2,0.038,0.0,0.003,,,
 signoff-4,0.038,0.0,0.003,,0,88745
+route-4-l6,0.000,0.0,0.006,119,0,89098

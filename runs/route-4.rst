@@ -1,0 +1,194 @@
+Route 4
+=======
+
+Global-route overflow over the store channels, judged on the layout of route 3 and
+then taken through detailed routing on the RTL with the drain behind the next tile.
+
+Route 3 ended global routing with 1,144 tracks of overflow on 1,093 gcell edges, and the
+incremental reroute after repair still had 1,100 tracks on 1,074 edges. Detailed routing
+cleared it, but the global route was not clean. The stage's own table puts 1,094 of the 1,144
+tracks on M6::
+
+    M6             2210703        724531           32.77%             2 /  0 / 1094
+    Total         14170652       4050051           28.58%             4 /  3 / 1144
+
+Where the overflow sits
+-----------------------
+
+The congestion report is written again by the reroute after repair, so it holds that route's
+1,064 entries, of which 1,027 are horizontal. None of them lies at the AXI pins on the north
+edge, at the west or east pin edges or among the clock gates, and two lie in the south band.
+The rest lie over the macro columns, mostly in tiers 1 and 2 and within about 6 um of a
+macro's pin edge, and are worst beside the candidate stores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Entries
+     - Overflow summed over entries
+   * - Over the C0 to C3 macros
+     - 695
+     - 765
+   * - Over the H0, H1, L0 and L1 macros
+     - 132
+     - 134
+   * - Inside the store channels and the gaps
+     - 235
+     - 277
+   * - South band
+     - 2
+     - 3
+
+Only M6 runs east and west over a macro column, because the macros block M1 to M4 and the tiers
+stand 0.576 um apart. Across the two macros between the C2 and C3 channels, M6 carries about 3.7
+wires a gcell row in the middle and up to 6.3 near the pin edges, against about 6 tracks. The
+excess near the edges comes from vertical wires that the router laid on M5 and M7 over the
+macros beside a full channel, each with an M6 jog back to its pin. In the C3 channel, between
+tiers 1 and 2, the vertical wires are the six macros' read data on the way to the store's read
+registers (about 790 of 1,940 net segments), and most of the rest belongs to the row cache of
+lane 0, which the placer had spread into the C3 channel. Lane 0's cache stood mostly under the C3 channel (median
+x 287 um), and the read registers of C3 sat 40 um west of their channel, beside the context
+store's response registers. The nets were found by tracing from each net to the registers and
+macro pins that it reaches, not by their names.
+
+Fix
+---
+
+Global placement now caps the cell density of every store channel at 25%, by partial
+blockages over each gap between macro columns that is wider than 5 um, from the bottom of tier
+1 to the top of tier 3. The columns are found from the placed macros. The blockages are removed
+after global placement, because the taps and end caps stand under them and detailed placement
+would fail on them. With the cap, the lane caches and most of the channel logic move to the
+south band (lane 0's cache from 44% to 86% of its registers below the tiers), where six layers
+carry the east-west wires. The first global route fell from 1,144 to 119 tracks, and the
+reroute after repair from 1,100 to 56::
+
+    [INFO GRT-9038] Overflow: 119 tracks on 118 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9010] 56 gcell edges exceed the adjusted capacity by 56 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (345.4, 75.2) (347.7, 77.5) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+What remains is spread over M2 to M7: vertical edges in the C2, C3 and L0 channels near the
+tier 1 to tier 2 boundary (the stores' read data, which now run down the channel to read
+registers that the cap also pushed into the south band), a few at the north edge and by the
+keep-out corner. The cap therefore overshoots for the stores' own logic. The channels ended at 9
+to 15% density, below what C0's channel held before (18 to 26%), when it held little but its
+store.
+
+Runs
+----
+
+Every run started from the same netlist and stopped after the global route, its repair and
+the incremental reroute. Timing is the stage's own report at the slow corner on global-route
+parasitics, before and after the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First GR overflow (tracks / edges)
+     - After repair
+     - Tightest area, share of die over 100%
+     - WNS / TNS before repair (ps)
+     - Hold before repair (ps)
+     - WNS / TNS / hold after repair (ps)
+     - Cells
+   * - Route 3 (before)
+     - 1,144 / 1,093
+     - 1,100 / 1,074
+     - 106%, 0.7%
+     - -44.8 / -687.2
+     - -4.3
+     - 0.0 / 0.0 / 5.5
+     - 134,384
+   * - M6 adjustment 0.10, global route only
+     - 30 / 30
+     - not run
+     - 121%, 2.4%
+     - not reported
+     - not reported
+     - not run
+     - not counted
+   * - Tiers 2.88 um apart, rows cut in the gaps
+     - 1,511 / 1,438
+     - 1,531 / 1,480
+     - 107%, 1.2%
+     - -120.9 / -10,398.4
+     - -18.6
+     - 0.0 / 0.0 / 5.3
+     - 137,948
+   * - Channel cap 25%
+     - 119 / 118
+     - 56 / 56
+     - 105%, 0.1%
+     - -38.4 / -190.2
+     - -21.3
+     - 0.0 / 0.0 / 5.0
+     - 140,446
+   * - Channel cap 40%
+     - 254 / 250
+     - 166 / 166
+     - 104%, 0.2%
+     - -42.1 / -892.6
+     - -7.0
+     - 0.0 / 0.0 / 4.9
+     - 137,669
+
+Route 3 had no router violations after detailed routing. The other runs were not routed in
+detail, so their violations are not known.
+
+A lower M6 adjustment alone gave the router the tracks, but packed the pin edges beyond what
+detailed routing can fill (121% at the C2 channel's west pin edge, 2.4% of the die over 100%), so it hides the
+overflow rather than removing it. Wider tier gaps, taken from the unused height above tier 3,
+made it worse: the placement moved, overflow shifted to the C0 and C1 pin edges and into the C1
+channel, and the worst slack at global route, before repair, lost 76 ps. A cap of 40% kept 30% of the two lanes'
+cache registers in the tiers (20% at 25%, 66% before) and left more overflow than 25%. A second global route of route 3's database with 50
+congestion rounds stopped at the same 1,144 tracks after 10, so more rounds do not clear it.
+
+Detailed routing with the cap
+-----------------------------
+
+The cap went into ``flow/place.tcl`` (commit ``9738bb3``) and the flow ran from the
+netlist of the new RTL (commit ``e72c80f``) to the final database twice, once with the
+placement script before the cap (l5) and once with it (l6), both at six threads or
+fewer, from the same synthesis, floorplan and grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - First GR overflow (tracks)
+     - After repair
+     - Router violations
+     - WNS / TNS (ps)
+     - Hold (ps)
+     - Cell area (um2)
+   * - l5, no cap
+     - 1,432
+     - 1,402
+     - 0
+     - 0.0 / 0.0
+     - 3.8
+     - 89,063
+   * - l6, channel cap 25%
+     - 189
+     - 119
+     - 0
+     - 0.0 / 0.0
+     - 5.6
+     - 89,098
+
+Timing and area are the flow's own report after detailed routing. On the new netlist the
+cap leaves 119 tracks, against 56 on route 3's netlist, so the overflow is not zero and
+stays open.
+
+Not run
+-------
+
+No run reached zero overflow, so detailed routing, extraction, the hold figure after routing
+and the flow's final report were not run for any of the changes. The channel cap costs about
+6,000 cells (140,446 against 134,384 at global route), mostly buffers on the longer wires from
+the south band, and leaves 21 ps of hold to repair before routing. A cap that keeps each store's
+read registers and read multiplexers in its channel, while still moving the lane caches out,
+has not been tried. Neither has an exemption from the cap for the cells that drive or load
+macro pins, which would address the residue directly.
