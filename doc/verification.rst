@@ -367,11 +367,13 @@ not measure. ``make check``, ``make test`` and the checks' tests (``tests/checks
      - the netlist with one XOR gate turned XNOR
 
 The port-register check also has a case on the placed database with ideal clocks and
-every register clock pin given the same latency. It should pass and does not: with ideal
-clocks the arrival that the script reads is about 10 ns at every port register and 510 ps
-from the clock's mean, so the case stands as a listed miss (``test_port_clocks``). Its
-failing twin, with the token intake 200 ps late, fails for the same reason and so shows
-nothing about the check.
+every register clock pin given the same latency, which passes, and its twin with the
+token intake 200 ps late, which fails. Both once failed for another reason: the script
+read each register's arrival from the pin's arrival property, which gives the delay of
+the clock network alone and ignores ideal clocks and pin latencies (10,030 ps through the
+clock port's driving cell into 23,391 sinks, and 510 ps between the mean and the port
+registers, which are not behind clock gates). The script now reads the timer's arrival
+report, which agrees with the property exactly on the clock-tree database.
 
 Known gaps
 ----------
@@ -386,6 +388,11 @@ Known gaps
 - The histogram's write-back start with no candidate entry is out of reach at the
   ports of ``cdfa`` and is tested only in the histogram's unit testbench (Surviving
   mutants).
+- The histogram unit testbench's ``+test=rates`` run fails: the 32-word bank class
+  reaches 0.400 tokens a cycle against its floor of 0.49, with seeds 1, 2 and 3, on the
+  RTL of commit ``e72c80f`` and with the testbench before and after the survivor tests
+  were added. The run stands as a listed miss. Its cause has not been found; the
+  specification's table of histogram rates gives 0.50 for that class.
 - A load during an encode is checked only for the refresh target, not for the primary.
 - ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
   streams' errors, because the specification does not say whether replay tokens in
