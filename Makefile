@@ -97,10 +97,10 @@ SIGNOFF_ARGS ?= -j 4
 
 .PHONY: signoff
 signoff: tech
-	$(MAKE) final gds views power_sources
+	$(MAKE) final gds power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
 	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS)
-	$(MAKE) check check-vt check-grid check-gds check-chains check-clocks xcheck equiv-final scan_sim
+	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck equiv-final scan_sim
 
 clean:
 	rm -rf $(BUILD) build/platform
