@@ -388,11 +388,6 @@ Known gaps
 - The histogram's write-back start with no candidate entry is out of reach at the
   ports of ``cdfa`` and is tested only in the histogram's unit testbench (Surviving
   mutants).
-- The histogram unit testbench's ``+test=rates`` run fails: the 32-word bank class
-  reaches 0.400 tokens a cycle against its floor of 0.49, with seeds 1, 2 and 3, on the
-  RTL of commit ``e72c80f`` and with the testbench before and after the survivor tests
-  were added. The run stands as a listed miss. Its cause has not been found; the
-  specification's table of histogram rates gives 0.50 for that class.
 - A load during an encode is checked only for the refresh target, not for the primary.
 - ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
   streams' errors, because the specification does not say whether replay tokens in

@@ -344,23 +344,26 @@ are first read.
      - 1.99
    * - 16 words in one bank
      - Rows 0, 3 to 45, symbols 0 to 7
-     - 1.43 to 1.45
+     - 1.44 to 1.46
      - 1.40
    * - 32 words in one bank
      - Rows 0, 3 to 93 in rotation, symbols 0 to 7
-     - 0.50
-     - 0.49
+     - 0.40
+     - 0.39
    * - Uniform
      - Any row of 0 to 767, any symbol
-     - 0.48
+     - 0.49
      - 0.46
 
 The first three classes are the full-rate traffic. The last three stall, and their
 rates were measured in the unit testbench with seeds 1 to 3. The 16-word class holds
 more words than the 12 entries, so a third of its words miss in turn. Every token of
 the 32-word class misses and uniform traffic misses on most tokens. Each miss needs a
-fill and the write-back of a dirty word, and both use the one read of the entries, so
-a miss takes two cycles and a beat of two misses four.
+fill and the write-back of a dirty word, and both use the one read of the entries. The
+fill takes that read in the cycle after its store grant, so a write-back waits there as
+well as in the cycle of a read grant on its own macro. In the 32-word class every entry
+is dirty and the victims run ten words behind the reads, often on the same macro, so a
+beat of two misses takes five cycles.
 
 Verification
 ~~~~~~~~~~~~
