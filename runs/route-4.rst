@@ -179,8 +179,24 @@ fewer, from the same synthesis, floorplan and grid.
      - 89,098
 
 Timing and area are the flow's own report after detailed routing. On the new netlist the
-cap leaves 119 tracks, against 56 on route 3's netlist, so the overflow is not zero and
-stays open.
+cap leaves 119 tracks, against 56 on route 3's netlist, so the overflow is not zero.
+
+The cap did not stay in the design. A clean build of commit ``9738bb3``, which
+reproduced l6 exactly, stopped in its view checks, and their timing of the block under
+the mode's SDC with extracted parasitics read -1.7 ps of setup at the slow corner, on
+the ``axi_wready`` input, which reached +36.1 ps in l5 (the internal worst of l5 is
++12.7 ps)::
+
+    l6  port axi_wready input -1.698608 48.127136
+    l5  port axi_wready input 36.064697 46.897644
+
+The cap pushed the logic behind the AXI write channel out of the north half toward the
+south band, so that input's path grew by about 38 ps. The flow's own report had read
+0.0, because its repair works to the parasitics of its estimate, which sign-off 4 had
+found some 38 ps pessimistic elsewhere. The cap was taken out again (commit
+``6ab6d65``) and the closing run was built without it, so the global-route overflow of
+the design is that of l5, 1,402 tracks after repair, and stays open. A cap that leaves
+the AXI logic and the stores' read registers where they are has not been tried.
 
 Not run
 -------

@@ -20,4 +20,5 @@ placement-4-run3,0.050,0.0,0.010,,,87674
 route-3,0.000,0.0,0.006,10,0,88745
 signoff-2,0.038,0.0,0.003,,,
 signoff-4,0.038,0.0,0.003,,0,88745
+route-4-l5,0.000,0.0,0.004,1402,0,89063
 route-4-l6,0.000,0.0,0.006,119,0,89098
