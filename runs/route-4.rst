@@ -192,8 +192,9 @@ the ``axi_wready`` input, which reached +36.1 ps in l5 (the internal worst of l5
 
 The cap pushed the logic behind the AXI write channel out of the north half toward the
 south band, so that input's path grew by about 38 ps. The flow's own report had read
-0.0, because its repair works to the parasitics of its estimate, which sign-off 4 had
-found some 38 ps pessimistic elsewhere. The cap was taken out again (commit
+0.0 for both layouts. It times with its own parasitic estimate, which differs from the
+extracted figures by tens of picoseconds either way (route 3: 0.0 in the flow, +38.1 ps
+in sign-off 4). The cap was taken out again (commit
 ``6ab6d65``) and the closing run was built without it, so the global-route overflow of
 the design is that of l5, 1,402 tracks after repair, and stays open. A cap that leaves
 the AXI logic and the stores' read registers where they are has not been tried.
