@@ -6,8 +6,8 @@ transcoder's eight encoder pipelines. It uses metal up to M7 only, takes its sup
 at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for scan. The
 ports and registers are specified in the interface document, and the floorplan,
 clocking and resets in the specification. The figures here come from the layout of
-route 3 and from sign-off 4, the last whole run of the sign-off command on it (run
-record Sign-off 4). The block is not yet signed off (see Open and estimated items).
+l5 of run record Route 4 and from sign-off 5, the whole run of the sign-off command on
+it, which ended in ``SIGNOFF PASS`` (run record Sign-off 5).
 
 Outline and keep-out
 --------------------
@@ -158,7 +158,11 @@ of ``signoff/cdfa.toml`` and its limits.
      - held at 0
      - held at 1
 
-Margins at the ports in sign-off 4 (worst of every port, positive is met):
+Margins at the ports of the closing layout (worst of every port, positive is met). The
+output figures are sign-off 5's. The input figures come from the port timing of the
+block under the mode's SDC with extracted parasitics that ``make views`` runs on the
+same database, because sign-off reports the input paths only where they are the worst of
+the block.
 
 .. list-table::
    :header-rows: 1
@@ -169,29 +173,30 @@ Margins at the ports in sign-off 4 (worst of every port, positive is met):
      - FF
      - Worst path
    * - Input setup
-     - +38.1 ps
-     - +136.2 ps
-     - +188.3 ps
+     - +36.1 ps
+     - +131.1 ps
+     - +182.4 ps
      - ``axi_wready`` into the AXI write skid buffer
    * - Output setup
-     - +123.6 ps
-     - +196.6 ps
-     - +237.5 ps
-     - ``axi_araddr[16]`` at SS and TT, ``scan_out[12]`` at FF
+     - +132.0 ps
+     - +207.4 ps
+     - +244.1 ps
+     - ``scan_out[14]`` at SS, ``scan_out[11]`` at TT and FF
    * - Input hold
-     - +8.3 ps
-     - +4.7 ps
-     - +3.4 ps
-     - ``scan_in[0]`` into the first flop of chain 0
+     - +34.7 ps
+     - +16.8 ps
+     - +6.4 ps
+     - a scan input
    * - Output hold
-     - +82.4 ps
-     - +54.6 ps
-     - +38.2 ps
-     - ``apb_prdata[18]`` at SS, ``apb_prdata[23]`` at TT and FF
+     - +85.1 ps
+     - +56.3 ps
+     - +39.6 ps
+     - ``apb_pslverr``
 
-These are the worst hold figures of the whole block in that run, so every input port
-has at least 3.4 ps of hold margin beyond the 10 ps uncertainty at the fast corner. The
-input setup figure is also the worst setup path of the block.
+Every input port therefore has at least 6.4 ps of hold margin beyond the 10 ps
+uncertainty at the fast corner, and the block's own worst hold is +6.5 ps (sign-off 5).
+A flat timing of the chip can read hold inside a block a few picoseconds worse than the
+block alone, so the chip should keep its own margin at these ports.
 
 Resets
 ------
@@ -236,9 +241,9 @@ lattice offset by half a pitch. Their coordinates are in ``signoff/cdfa.power.to
 each on an M7 strap of its net. The grid uses M1 to M7 only, and its straps take 13.3%
 of the M6 tracks and 15.1% of the M7 tracks.
 
-The block draws 349.3 mW on the bench's workload at the typical corner (sign-off 4),
+The block draws 349.8 mW on the bench's workload at the typical corner (sign-off 5),
 about 499 mA a rail at 0.7 V. This is an estimate, because 310.3 mW of it is the
-macros' power as the specification sets it. Its static drop is 2.61% on VDD and 2.56%
+macros' power as the specification sets it. Its static drop is 2.62% on VDD and 2.56%
 on VSS (estimates), which leaves the chip 2.7 mV and 3.1 mV of the 3% a rail for its
 own distribution down to the feed points. The grid by layer, the feed points and the
 drop are given in the power-grid note (Power grid and static drop).
@@ -332,7 +337,8 @@ ignores clock latency, as up to 390 ps looser. The output delays of a hand-off S
 up to 29 ps tighter at SS and FF than sign-off's, because a number loses the clock
 reconvergence credit that the reference register shares with the launching one, and the
 inputs agree exactly. On route 3 the model and the netlist agreed within 3.2 ps at every
-data port and corner (a check that fails above 5 ps).
+data port and corner. On the closing layout the model reads the ``rpl_tvalid`` input's
+setup 16.9 ps worse than the netlist at SS, over the check's 5 ps, which stays open.
 
 Seven-layer technology
 ----------------------
@@ -364,12 +370,17 @@ passed when this note was written.
 Open and estimated items
 ------------------------
 
-- Sign-off 4 ended with ``SIGNOFF FAIL``. The sdc check failed because the scan ports
-  had no budget in mode func. The configuration now gives them the SDC's budgets
-  (0.476 ns, and 5 ns for chain 15), which no whole run has judged yet.
-- The lane rate is 0.9966 symbols a cycle on the workload against at least 1.0. A
-  sixteen-row rotation on one lane runs at 0.52. Both stand in ``signoff/pending``.
-- The power (349.3 mW) and the static drop rest on the 3.5 mW a macro that the
+- Release 1.0 has not been made: its ``--release`` run of the sign-off command has not
+  been started.
+- The Liberty models read the ``rpl_tvalid`` input's setup up to 16.9 ps worse than the
+  netlist (SS), over the views check's 5 ps. The error is on the safe side, and its
+  cause has not been found.
+- The hand-off SDCs' output delays are up to 51 ps tighter at SS than the sign-off SDC's
+  (``axi_awaddr``), because a number loses the clock reconvergence credit. They are safe
+  to use, and the difference is the chip's to recover by timing the block flat.
+- Global route leaves overflow against the adjusted capacity, on edges with free raw
+  tracks, and detailed routing ends with no violation (run record Route 4).
+- The power (349.8 mW) and the static drop rest on the 3.5 mW a macro that the
   specification sets as an estimate and on the macros' typical-only Liberty view.
 - Paths through the macros are estimates at SS and FF, because the macros have a
   typical view only, derated by 10%.
@@ -377,7 +388,7 @@ Open and estimated items
   marker of the 14 rules that stock blocks also break. The kit has no antenna rules,
   so antennas are not checked. LVS traced the GDS's metal and vias to the cells' pins
   without device extraction, and takes the macros as their LEF pins.
-- The RTL equivalence check of sign-off 4 rests 204 of 79,824 compare points on random
+- The RTL equivalence check of sign-off 5 rests 208 of 79,890 compare points on random
   cycles instead of a proof.
-- The routed block has 134,744 cells without taps and fill, 1.7 times the planned
-  79,000 (specification, Planned size).
+- The synthesized block has 111,656 cells at S = 8, well above the requirements'
+  estimate (specification, Planned size).

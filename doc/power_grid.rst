@@ -6,8 +6,9 @@ or M9. Followpin rails on M1 and M2 feed the rows, M5 straps run over the logic 
 over every macro, and a mesh of M6 and M7 straps spreads the current from the M7 feed
 points. The grid is built by ``flow/grid.tcl`` with the strap sizes that
 ``scripts/floorplan.py`` plans. The figures below are counted in the routed database
-of route 3 (``build/cdfa/final/cdfa.def``, the layout that sign-off 4 judged), and the
-drop and power come from sign-off 4 (run record Sign-off 4).
+of route 3 (``build/cdfa/final/cdfa.def`` of that build), whose grid the closing layout
+l5 repeats from the same floorplan, and the drop and power come from sign-off 5, the
+closing run on l5 (run record Sign-off 5).
 
 Grid by layer
 -------------
@@ -107,13 +108,13 @@ Coordinates are in microns from the lower left corner of the die.
      - (6.210, 4.716)
      - 4.4 mA (estimate)
 
-The mean currents are the workload power of sign-off 4 at 0.7 V (499 mA a rail) shared
+The mean currents are the workload power of sign-off 4 at 0.7 V (499 mA a rail; sign-off 5's 349.8 mW gives 500 mA) shared
 over the points.
 
 Static drop
 -----------
 
-Sign-off 4 ran the static drop on the routed grid at the typical corner (0.7 V), with
+Sign-off 5 ran the static drop on the routed grid at the typical corner (0.7 V), with
 the workload's power and ideal supplies at the feed points. Both figures are estimates,
 because most of the power is that of the macros, whose abstracts carry no power.
 
@@ -126,18 +127,18 @@ because most of the power is that of the macros, whose abstracts carry no power.
      - Share of the 3% limit
      - Left for the chip
    * - VDD
-     - 2.61%, 18.3 mV (estimate)
+     - 2.62%, 18.4 mV (estimate)
      - ``u_store_c3`` macro 3 at (311.5, 204.8)
      - 87%
-     - 0.39%, 2.7 mV
+     - 0.38%, 2.6 mV
    * - VSS
      - 2.56%, 17.9 mV (estimate)
      - ``u_store_c1`` macro 3 at (205.4, 204.8)
      - 85%
      - 0.44%, 3.1 mV
 
-The drop rests on 349.3 mW, the power of the bench's workload at the typical corner
-(estimate). Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
+The drop rests on 349.8 mW, the power of the bench's workload at the typical corner
+(estimate, sign-off 5). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
 per macro that the specification sets as an estimate added to about 2.97 mW of clock
 and leakage power in the macro's typical-only Liberty view. Counting both is
 pessimistic and was kept on purpose (design review, finding 14). The remaining 39.0 mW
@@ -146,6 +147,6 @@ the activity of the workload run without glitches.
 
 The drops of the block and of the chip's distribution down to the feed points add. If
 the chip holds each rail to the same 3% at the cells, the block's own drop leaves the
-chip 2.7 mV on VDD and 3.1 mV on VSS between its supply and the block's M7 points.
+chip 2.6 mV on VDD and 3.1 mV on VSS between its supply and the block's M7 points.
 The chip team should set its share from these figures, and note that they will move
 with the closing sign-off run and with any power model of the macros.

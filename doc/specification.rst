@@ -346,7 +346,9 @@ The synthesized netlist of the frozen RTL, as sign-off 4 read it, holds 111,922
 standard cells and the 48 macros, 24,216 of the cells registers. The count of 111,860
 that the run records give for commit ``abe0ae6`` is that of the RTL before its last
 change. Route 3 takes the netlist to 134,744 cells, macros included, without its
-17,884 taps and 363,580 fill and decap cells.
+17,884 taps and 363,580 fill and decap cells. The RTL with the drain behind the next tile
+(commit ``e72c80f``) synthesizes to 111,656 cells (sign-off 5); the table below counts
+the netlist of route 3.
 
 The table is written by ``scripts/count_units.py``:
 
