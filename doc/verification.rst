@@ -247,9 +247,11 @@ Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
 Four-state runs
 ---------------
 
-The ten runs are also run in the four-state simulator, from the bench's file list with
-the kit's sequential cells and without their timing blocks. All ten pass there, with the
-same figures as in Verilator. The ``both_resets`` and ``backpressure`` runs end after
+The runs are also run in the four-state simulator, from the bench's file list with the
+kit's sequential cells and without their timing blocks. All eleven passed there on the
+RTL of commit ``e72c80f`` with seed 1, with the workload's ``lane_rate`` at 1.0000 as in
+Verilator, and the ten runs before ``drain_race`` had given the same figures as in
+Verilator on the earlier RTL. The ``both_resets`` and ``backpressure`` runs end after
 231,270 and 83,728 cycles there, against 231,585 and 82,908 in Verilator, because the
 two simulators draw different random values from the same seed.
 

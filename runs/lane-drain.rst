@@ -73,5 +73,6 @@ On the design, the sign-off command's design, bench and coverage checks passed (
 RTL was equivalent to the synthesized netlist and that to the RTL, and the four-state
 reset check passed (2,000 ``clk`` and 190 ``pclk`` samples, no unknown control output).
 
-Not run: the four-state simulator on the top-level bench, and seeds past 3 of the unit
-bench.
+The eleven top-level runs, ``drain_race`` among them, also passed in the four-state
+simulator with seed 1 (workload ``lane_rate`` 1.0000 there too). Not run: seeds past 3
+of the unit bench.
