@@ -99,8 +99,13 @@ SIGNOFF_ARGS ?= -j 4
 signoff: tech
 	$(MAKE) final gds power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
-	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS)
+	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS)
 	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck equiv-final scan_sim
+
+# a release: the same whole run under the release bars, where no item may stand open
+.PHONY: release
+release:
+	$(MAKE) signoff RELEASE_ARGS=--release
 
 clean:
 	rm -rf $(BUILD) build/platform
