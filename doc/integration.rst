@@ -338,7 +338,10 @@ up to 29 ps tighter at SS and FF than sign-off's, because a number loses the clo
 reconvergence credit that the reference register shares with the launching one, and the
 inputs agree exactly. On route 3 the model and the netlist agreed within 3.2 ps at every
 data port and corner. On the closing layout the model reads the ``rpl_tvalid`` input's
-setup 16.9 ps worse than the netlist at SS, over the check's 5 ps, which stays open.
+setup 16.9 ps worse than the netlist at SS (8.5 ps at TT, 6.6 ps at FF), over the check's
+5 ps, which stays open. The model writer's own table disagrees with the timer there, at
+the point where both read the same session (run record Views model): time
+``rpl_tvalid`` on the netlist with its SPEF where its setup margin matters.
 
 Seven-layer technology
 ----------------------
@@ -373,8 +376,10 @@ Open and estimated items
 - Release 1.0 has not been made: its ``--release`` run of the sign-off command has not
   been started.
 - The Liberty models read the ``rpl_tvalid`` input's setup up to 16.9 ps worse than the
-  netlist (SS), over the views check's 5 ps. The error is on the safe side, and its
-  cause has not been found.
+  netlist (SS), over the views check's 5 ps. The error is on the safe side. It lies in
+  the model writer: at the model's first table point the writer's setup value for that
+  input is 14.7 to 20.5 ps above the timer's in the same session, while its hold values
+  and every value of ``rpl_tlast`` agree (run record Views model).
 - The hand-off SDCs' output delays are up to 51 ps tighter at SS than the sign-off SDC's
   (``axi_awaddr``), because a number loses the clock reconvergence credit. They are safe
   to use, and the difference is the chip's to recover by timing the block flat.

@@ -81,3 +81,20 @@ $(VIEW_CHECKS)/flat_%.ports: $(VIEWS)/$(TOP)_func_%.sdc $(VIEWS)/$(TOP).v $(VIEW
 $(VIEW_CHECKS)/model_%.ports: $(VIEWS)/$(TOP)_func_%.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.lib scripts/time_model.tcl \
                               scripts/port_slack.tcl
 	$(call model_timing,model)
+
+# A probe, outside the views check: each named input's setup and hold margin as the timer gives it at the model's
+# first table point (0 ps on the input and the clock), against that table entry. It fails on rpl_tvalid, whose
+# setup the model overstates, and passes on rpl_tlast (run record Views model).
+MODEL_PROBE_PORTS ?= rpl_tvalid rpl_tlast
+
+$(VIEW_CHECKS)/probe_%.margins: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.spef $(MODEL_SDC) \
+                                scripts/probe_model_corner.tcl
+	mkdir -p $(dir $@)
+	CDFA_VIEWS=$(VIEWS) CDFA_CORNER=$* CDFA_VIEWS_SDC=$(MODEL_SDC) CDFA_REPORT=$@ CDFA_PROBE_PORTS="$(MODEL_PROBE_PORTS)" \
+	    $(LAYOUT) scripts/probe_model_corner.tcl > $(basename $@).log 2>&1
+
+.PHONY: model-probe
+model-probe: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/probe_$(corner).margins) scripts/probe_model_corner.py
+	status=0; for corner in $(VIEW_CORNERS); do echo "$$corner:"; \
+	    python3 scripts/probe_model_corner.py --lib $(VIEWS)/$(TOP)_$$corner.lib \
+	        --margins $(VIEW_CHECKS)/probe_$$corner.margins || status=1; done; exit $$status
