@@ -199,6 +199,37 @@ in sign-off 4). The cap was taken out again (commit
 the design is that of l5, 1,402 tracks after repair, and stays open. A cap that leaves
 the AXI logic and the stores' read registers where they are has not been tried.
 
+Lane caches held to the south band
+----------------------------------
+
+A fourth attempt, on l5's netlist, floorplan and grid (a build of commit ``1bbbf31``, whose
+synthesis and floorplan are l5's), aimed at the cause found above without touching the AXI
+logic or the stores' read registers: before global placement, an inclusive region over
+the south band (x 2.16 to 349.0 um, y 2.16 to 77.0 um, west of the keep-out and below
+tier 1) took the 7,754 registers of the two lanes' row caches, found by their register
+names; every other cell stayed free. The flow ran at four threads through placement and
+the tree, and then the global route alone (a copy of the route script that stops before
+detailed routing). It failed at once:
+
+- Placement: WNS -132.4 ps, TNS -19,504 ps with ideal clocks, on the caches' own
+  slot-to-slot paths (``u_lane1.u_cache.g_way[0].slot[8][3]`` to
+  ``g_way[3].slot[8][13]``), against 0.0 for l5. The region holds the registers, but
+  synthesis leaves the caches' gates without their module's names, so the gates were
+  not in it and stayed between the registers and the stores above the band.
+- After the tree: WNS -66.7 ps, TNS -4,635 ps.
+- Global route stopped in congestion (``GRT-0116``): 1,220,519 tracks of overflow on the
+  first routes, and 432,629 after the last round, against 468,073 and 1,432 for l5. The
+  router counted 16,469 nets that must cross the band's upper edge (y 78.7 um) against
+  13,128 tracks across it.
+
+So the caches talk to the context stores above the band through more wires than the
+band's upper edge can carry, once the cache registers sit below it. The region was not
+kept. A region would need the caches' gates as well (by hierarchy kept in synthesis, or
+by tracing each gate whose inputs and loads are all cache registers), and it would still
+have to leave the cache next to the stores that fill it; neither has been tried. The
+overflow of the closing layout stays at 1,402 tracks after repair, with four attempts
+recorded here.
+
 Not run
 -------
 
