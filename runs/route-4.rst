@@ -226,8 +226,22 @@ So the caches talk to the context stores above the band through more wires than 
 band's upper edge can carry, once the cache registers sit below it. The region was not
 kept. A region would need the caches' gates as well (by hierarchy kept in synthesis, or
 by tracing each gate whose inputs and loads are all cache registers), and it would still
-have to leave the cache next to the stores that fill it; neither has been tried. The
-overflow of the closing layout stays at 1,402 tracks after repair, with four attempts
+have to leave the cache next to the stores that fill it; neither has been tried. 
+
+A fifth attempt read the 25% adjustment as the wrong yardstick over the macros: it keeps
+room for cell pins and their vias, and no cell stands under M6 over a macro. On l5's
+tree database (the same build), the global route ran with M6 adjusted by 10% everywhere
+and then cut by a further 14% in 51 regions that cover everything but the macro bodies
+(the south band, the strip above tier 3, the channels and gaps, the tier gaps), so that
+only the macros' M6 kept 90%. The router has no way to raise capacity in a region, so
+the split had to be written as a cut outside the macros. M6 went from 2,210,703 to
+2,454,935 tracks, and the overflow rose from 1,432 to 6,831 tracks (6,761 on M6; 6,808
+after repair), 120% in the tightest area (the C1 channel's east edge at the tier 2 to
+tier 3 gap) and 2.2% of the die above 100%. 6,723 of those tracks sit in the channels:
+a region cut acts on the capacity already adjusted and rounds down, so the channels ended
+below their former M6 capacity (15 tracks against a use of 25 at the worst edge), and
+the router also drew more wires over the macros to their pin edges. Not kept. The
+overflow of the closing layout stays at 1,402 tracks after repair, with five attempts
 recorded here.
 
 Not run
