@@ -7,7 +7,9 @@ at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for sca
 ports and registers are specified in the interface document, and the floorplan,
 clocking and resets in the specification. The figures here come from the layout of
 l5 of run record Route 4 and from sign-off 5, the whole run of the sign-off command on
-it, which ended in ``SIGNOFF PASS`` (run record Sign-off 5).
+it, which ended in ``SIGNOFF PASS`` (run record Sign-off 5). Release 1.0 is that layout:
+its release run, from a clean checkout of commit ``1bbbf31``, ended in ``SIGNOFF PASS``
+under the release bars with the same figures (run record Release 1).
 
 Outline and keep-out
 --------------------
@@ -373,8 +375,6 @@ passed when this note was written.
 Open and estimated items
 ------------------------
 
-- Release 1.0 has not been made: its ``--release`` run of the sign-off command has not
-  been started.
 - The Liberty models read the ``rpl_tvalid`` input's setup up to 16.9 ps worse than the
   netlist (SS), over the views check's 5 ps. The error is on the safe side. It lies in
   the model writer: at the model's first table point the writer's setup value for that
