@@ -479,6 +479,17 @@ which left the run's length and rate as they were. The specification gives rates
 cycle timing, so no check of the bench can fail on that. Because lane 0 reaches the
 state, no assertion can show it unreachable, and the mutant stays a survivor.
 
+The lane's unit testbench reaches the state too. With the mutant in a scratch copy of
+the RTL of commit ``e72c80f`` (default seed), the update-drain phase took the next tile
+in 61 cycles against 60 in rounds 6 and 7, where the design took 60 (and 61 in round 8,
+where the mutant took 60), inside the phase's allowance of two cycles; the reset-in-drain
+rounds started about 166 cycles later; and the figures moved to 0.8725 for sixteen rows
+(design 0.8693) and 0.9697 for first touches (design 0.9774). Every check of the bench
+passed with the mutant. A floor on the first-touch figure would not judge the mutant,
+because the design itself reads 0.9697 there with seed 1 (run record Lane drain), and a
+cycle-exact limit on the drain phase fails the design in round 8. So no better test was
+found: the change is one cycle of one read, inside the spread that the seeds give.
+
 Behaviour without effect at the ports
 -------------------------------------
 
