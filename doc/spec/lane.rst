@@ -204,10 +204,11 @@ and ``byte_ready`` always high. Windows open after the tile's last first touch. 
 first column is the present lane, the second the lane before its lookahead grew to
 sixteen entries and its pick was registered (commit ``36e96d7``). Random reuse draws
 each token's row at random from the list, and a rotation takes the rows in turn. The
-random classes move with the seed: on the RTL of commit ``e72c80f`` the default run
-reads 0.9842, 0.8693 and 0.9774 for one bank, sixteen rows and first touches, and seed 1
-reads 0.9803, 0.9047 and 0.9697 (run record Lane drain), so the figures below are one
-draw each, not floors.
+random classes move with the seed: on the RTL of commit ``e72c80f`` a run of
+``make -f tb/unit/lane.mk unit-lane`` with the default seed, made alongside release
+1.0, read 0.9842, 0.8693 and 0.9774 for one bank, sixteen rows and first touches, and
+seed 1 read 0.9803, 0.9047 and 0.9697 (run record Lane drain), so the figures below are
+one draw each, not floors.
 
 .. list-table::
    :header-rows: 1
