@@ -84,6 +84,7 @@ early: $(BUILD)/place/$(TOP).odb
 # its own checks and the early run, and equivalence of the last netlist with the RTL
 ci:
 	python3 model/test_model.py
+	$(MAKE) unit
 	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place check test early
 	$(MAKE) final
@@ -128,6 +129,12 @@ $(BENCH_DIR)/cdfa_tb: $(BENCH_FILES)
 .PHONY: bench
 bench: $(BENCH_DIR)/cdfa_tb
 	python3 scripts/run_bench.py $<
+
+# unit testbenches in Verilator, each with its own build folder under build/unit
+include tb/unit/lane.mk tb/unit/histogram.mk tb/unit/context_store.mk tb/unit/cost_engine.mk tb/unit/apb_regs.mk
+
+.PHONY: unit
+unit: unit-lane unit-histogram unit-context-store unit-cost-engine unit-apb-regs
 
 include checks.mk
 include flow/backend.mk

@@ -282,6 +282,34 @@ module cdfa_context_store_tb;
     end
   end
 
+  // response data hold between responses
+  // The refresh copy's reads load the response register without a lane response, so the
+  // check rests from refresh_start to refresh_done.
+  logic         copy_running = 1'b0;
+  logic [255:0] held_response;
+  logic         held_known = 1'b0;
+  int           hold_faults = 0;
+
+  always @(posedge clk) begin
+    if (refresh_start) begin
+      copy_running <= 1'b1;
+    end else if (refresh_done) begin
+      copy_running <= 1'b0;
+    end
+    if (rst || copy_running || refresh_start) begin
+      held_known <= 1'b0;
+    end else if (cs_rsp_valid != 2'b00) begin
+      held_response <= cs_rsp_data[0];
+      held_known <= 1'b1;
+    end else if (held_known && cs_rsp_data[0] !== held_response) begin
+      if (hold_faults < 4) begin
+        $error("response data changed without a response");
+      end
+      hold_faults++;
+      errors++;
+    end
+  end
+
   // reference of the candidate sets as the lanes see them
   logic [255:0] reference [4][768];
 
@@ -511,6 +539,7 @@ module cdfa_context_store_tb;
       check(store_rows[2][row] === want, $sformatf("second refresh: target row %0d", row));
     end
 
+    $display("response hold: %0d changes without a response", hold_faults);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

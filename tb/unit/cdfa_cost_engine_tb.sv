@@ -131,6 +131,7 @@ module cdfa_cost_engine_tb;
   int errors;
   bit bad_reference;
   bit stall;
+  bit refuse;
 
   localparam int TABLE [16] = '{0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15};
 
@@ -267,6 +268,9 @@ module cdfa_cost_engine_tb;
     int done_cycle;
     int decision_cycle;
     int cycle;
+    int done_pulses;
+    int expected_done_cycle;
+    int held_cycles;
     reference(k, allowed, primary);
     sweep_set = 1'(k);
     sweep_allowed = allowed;
@@ -277,15 +281,40 @@ module cdfa_cost_engine_tb;
     cycle = 0;
     done_cycle = -1;
     decision_cycle = -1;
-    while (decision_cycle < 0 || done_cycle < 0) begin
+    done_pulses = 0;
+    expected_done_cycle = -1;
+    held_cycles = 0;
+    while (decision_cycle < 0 || done_cycle < 0 || (refuse && cycle < expected_done_cycle + 20)) begin
       if (stall) begin
         busy_c_valid = 4'($urandom_range(0, 15)) & {4{$urandom_range(0, 7) == 0}};
       end
+
+      // port 1 of the swept set takes macros from the clears, and holds the clear of the
+      // second-last half row for six cycles so that the last clear waits behind it
+      if (refuse) begin
+        check_valid = '0;
+        if (hist_clear_valid[k] && hist_clear_row == 10'(ROWS - 1) && hist_clear_halves == 2'b01 && held_cycles < 6) begin
+          held_cycles++;
+          check_row = 10'(ROWS - 1);
+          check_halves = 2'b01;
+          check_valid[k] = 1'b1;
+        end else if ($urandom_range(0, 11) == 0) begin
+          check_row = 10'($urandom_range(0, ROWS - 1));
+          check_halves = 2'($urandom_range(1, 3));
+          check_valid[k] = 1'b1;
+        end
+        #0.05;
+        if (hist_clear_valid[k] && hist_clear_grant[k] && hist_clear_row == 10'(ROWS - 1) && hist_clear_halves == 2'b10) begin
+          expected_done_cycle = cycle + 1;
+        end
+      end
+
       @(posedge clk);
       #0.1;
       cycle++;
       if (sweep_done) begin
         done_cycle = cycle;
+        done_pulses++;
       end
       if (decision_valid) begin
         decision_cycle = cycle;
@@ -307,6 +336,14 @@ module cdfa_cost_engine_tb;
       end
     end
     busy_c_valid = '0;
+    if (refuse) begin
+      check_valid = '0;
+      if (done_pulses != 1 || done_cycle != expected_done_cycle) begin
+        $error("set %0d: %0d sweep_done pulses, the last in cycle %0d, last clear written in cycle %0d", k, done_pulses,
+               done_cycle, expected_done_cycle - 1);
+        errors++;
+      end
+    end
     @(posedge clk);
     #0.1;
     $display("FIGURE score_slices %0d", SCORE_SLICES);
@@ -315,7 +352,7 @@ module cdfa_cost_engine_tb;
     $display("FIGURE decision_cycles %0d", decision_cycles);
     $display("set %0d: primary %0d, totals %0d %0d %0d %0d, done at %0d, decision at %0d", k, decision_primary,
              totals[0], totals[1], totals[2], totals[3], done_cycle, decision_cycle);
-    if (!stall && sweep_cycles != 16'(NOMINAL_CYCLES)) begin
+    if (!stall && !refuse && sweep_cycles != 16'(NOMINAL_CYCLES)) begin
       $error("sweep_cycles %0d, expected %0d", sweep_cycles, NOMINAL_CYCLES);
       errors++;
     end
@@ -323,7 +360,7 @@ module cdfa_cost_engine_tb;
       $error("decision_cycles %0d", decision_cycles);
       errors++;
     end
-    if (!stall && decision_cycle != int'(sweep_latency) + int'(sweep_cycles) - 1 + int'(decision_cycles)) begin
+    if (!stall && !refuse && decision_cycle != int'(sweep_latency) + int'(sweep_cycles) - 1 + int'(decision_cycles)) begin
       $error("decision in cycle %0d does not match the counters", decision_cycle);
       errors++;
     end
@@ -333,6 +370,7 @@ module cdfa_cost_engine_tb;
   initial begin
     bad_reference = $test$plusargs("bad_reference");
     stall = $test$plusargs("stall");
+    refuse = $test$plusargs("refuse");
     repeat (4) @(posedge clk);
     #0.1;
     rst = 1'b0;

@@ -170,6 +170,40 @@ module cdfa_histogram_tb;
     end
   end
 
+  // no write request while the read port asks for the same macro of the store
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (~rst & req_valid[s][0] & req_valid[s][1]
+          & (row_macro(req_row[s][0], req_halves[s][0][1]) == row_macro(req_row[s][1], req_halves[s][1][1]))) begin
+        $error("store %0d: write of row %0d requested beside a read of row %0d on the same macro", s,
+               req_row[s][0], req_row[s][1]);
+        failures++;
+      end
+    end
+  end
+
+  // tok_tready is high exactly when the intake holds at most four beats, so that a beat
+  // taken in the cycle still fits in the queue of four and the head register
+  int intake_held = 0;
+  int ready_errors = 0;
+  logic [1:0] enable_history = '0;
+
+  always_ff @(posedge clk) begin
+    enable_history <= {enable_history[0], accept_enable & ~rst};
+    if (rst) begin
+      intake_held <= 0;
+    end else begin
+      if (&enable_history & (tok_tready != (intake_held <= 4))) begin
+        if (ready_errors < 5) begin
+          $error("tok_tready %0d with %0d beats held in the intake", tok_tready, intake_held);
+        end
+        ready_errors <= ready_errors + 1;
+        failures++;
+      end
+      intake_held <= intake_held + int'(tok_tvalid & tok_tready) - int'(beat_valid & beat_ready);
+    end
+  end
+
   // held requests must not change until granted
   logic [1:0][1:0]      held_valid;
   logic [1:0][1:0][9:0] held_row;

@@ -277,21 +277,59 @@ module cdfa_lane_tb;
 
   int row_pick [$];
 
+  task automatic open_tile();
+    ref_low = 0;
+    ref_rng = 32768;
+    ref_cnt = -9;
+    ref_values.delete();
+  endtask
+
+  task automatic code_symbol(ref row_t state [int], input int row, input int s, input int n, input int tile,
+                             input bit start, input bit last);
+    row_t r;
+    int fl;
+    int fh;
+    if (!state.exists(row)) begin
+      r = row_of(mem_primary[row]);
+      r[15] = 0;
+      state[row] = r;
+    end
+    r = state[row];
+    fl = (s == 0) ? 32768 : r[s - 1];
+    fh = (s == 15) ? 0 : r[s];
+    ref_encode(fl, fh, s, n);
+    adapt(r, s, n);
+    state[row] = r;
+    token_list[token_total] = '{row: 10'(row), sym: 4'(s), nsyms: 5'(n), start: start, last: last, tile: 8'(tile),
+                                measured: 1'b0};
+    token_total++;
+  endtask
+
+  task automatic close_tile(input int tile);
+    byte_list_t out;
+    int carry;
+    ref_flush();
+    out = {};
+    for (int i = 0; i < ref_values.size(); i++) begin
+      out.push_back(8'(ref_values[i]));
+    end
+    carry = 0;
+    for (int i = ref_values.size() - 1; i >= 0; i--) begin
+      carry = ref_values[i] + carry;
+      out[i] = 8'(carry);
+      carry = carry >> 8;
+    end
+    expect_bytes.push_back(out);
+    expect_tiles.push_back(tile);
+  endtask
+
   task automatic add_tile(input int tile, input int rows [$], input int length, input bit update, input int repeat_pct,
                           input bit rotate = 1'b0);
     row_t state [int];
     int row;
     int s;
     int n;
-    row_t r;
-    byte_list_t out;
-    int carry;
-    int fl;
-    int fh;
-    ref_low = 0;
-    ref_rng = 32768;
-    ref_cnt = -9;
-    ref_values.delete();
+    open_tile();
     row = rows[$urandom_range(rows.size() - 1)];
     for (int k = 0; k < length; k++) begin
       if (k != 0 && $urandom_range(99) >= repeat_pct) begin
@@ -306,34 +344,9 @@ module cdfa_lane_tb;
       end else begin
         s = $urandom_range(n > 2 ? 1 : 0);
       end
-      if (!state.exists(row)) begin
-        r = row_of(mem_primary[row]);
-        r[15] = 0;
-        state[row] = r;
-      end
-      r = state[row];
-      fl = (s == 0) ? 32768 : r[s - 1];
-      fh = (s == 15) ? 0 : r[s];
-      ref_encode(fl, fh, s, n);
-      adapt(r, s, n);
-      state[row] = r;
-      token_list[token_total] = '{row: 10'(row), sym: 4'(s), nsyms: 5'(n), start: (k == 0),
-                                  last: (k == length - 1), tile: 8'(tile), measured: 1'b0};
-      token_total++;
+      code_symbol(state, row, s, n, tile, k == 0, k == length - 1);
     end
-    ref_flush();
-    out = {};
-    for (int i = 0; i < ref_values.size(); i++) begin
-      out.push_back(8'(ref_values[i]));
-    end
-    carry = 0;
-    for (int i = ref_values.size() - 1; i >= 0; i--) begin
-      carry = ref_values[i] + carry;
-      out[i] = 8'(carry);
-      carry = carry >> 8;
-    end
-    expect_bytes.push_back(out);
-    expect_tiles.push_back(tile);
+    close_tile(tile);
     if (update) begin
       foreach (state[key]) begin
         logic [255:0] word;
@@ -347,7 +360,21 @@ module cdfa_lane_tb;
     end
   endtask
 
-  assign tok_valid = token_gate & (token_next < token_total);
+  task automatic add_tile_in_order(input int tile, input int order [$]);
+    row_t state [int];
+    int n;
+    open_tile();
+    for (int k = 0; k < order.size(); k++) begin
+      n = nsyms_of[order[k]];
+      code_symbol(state, order[k], $urandom_range(n - 1), n, tile, k == 0, k == order.size() - 1);
+    end
+    close_tile(tile);
+  endtask
+
+  logic spaced = 1'b0;
+  int   hold_at = -1;
+
+  assign tok_valid = token_gate & (token_next < token_total) & (token_next != hold_at) & (~spaced | (cycle % 8 == 0));
   assign tok_row = token_list[token_next].row;
   assign tok_sym = token_list[token_next].sym;
   assign tok_nsyms = token_list[token_next].nsyms;
@@ -377,6 +404,65 @@ module cdfa_lane_tb;
     if (!rst && dut.op_flush && !dut.op_valid) begin
       $error("op_flush without op_valid");
       errors++;
+    end
+  end
+
+  // issue latency of spaced tokens, seen at the coder's operation input because no port shows issue
+  longint spaced_taken [$];
+  longint latency_min = 0;
+  longint latency_max = 0;
+  int     latency_count = 0;
+
+  always @(posedge clk) begin
+    if (spaced && tok_valid && tok_ready) begin
+      spaced_taken.push_back(cycle);
+    end
+    if (spaced && dut.op_valid && !dut.op_flush && spaced_taken.size() != 0) begin
+      longint latency;
+      latency = cycle - spaced_taken.pop_front();
+      if (latency_count == 0 || latency < latency_min) latency_min = latency;
+      if (latency_count == 0 || latency > latency_max) latency_max = latency;
+      latency_count++;
+    end
+  end
+
+  // White-box check: a victim taken out of order moves the stall rates only within the
+  // spread that the seeds give, so the choice is judged on the cache's own way states.
+  // The bank of a way comes from its tag, and the last resort of the order is not checked.
+  int victim_checks = 0;
+  int victim_faults = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_cache.allocate) begin
+      logic [7:0] free;
+      logic [7:0] spare;
+      logic [7:0] other;
+      logic [7:0] unused;
+      logic [7:0] classes [5];
+      logic [7:0] first;
+      free = ~dut.u_cache.way_valid & ~dut.u_cache.way_pending & ~dut.u_cache.way_drain;
+      spare = dut.u_cache.way_valid & ~dut.u_cache.needed & (~dut.u_cache.way_dirty | {8{dut.u_cache.room}});
+      unused = ~dut.u_cache.way_used;
+      for (int w = 0; w < 8; w++) begin
+        other[w] = bank_of(int'(dut.u_cache.way_tag[w])) != bank_of(int'(dut.u_cache.pick_row));
+      end
+      classes[0] = free;
+      classes[1] = spare & other & unused;
+      classes[2] = spare & unused;
+      classes[3] = spare & other;
+      classes[4] = spare;
+      first = '0;
+      for (int c = 4; c >= 0; c--) begin
+        if (classes[c] != '0) first = classes[c];
+      end
+      victim_checks++;
+      if (first != '0 && (dut.u_cache.victim & first) == '0) begin
+        if (victim_faults < 4) begin
+          $error("victim %b outside the first class %b (row %0d)", dut.u_cache.victim, first, dut.u_cache.pick_row);
+        end
+        victim_faults++;
+        errors++;
+      end
     end
   end
 
@@ -529,6 +615,7 @@ module cdfa_lane_tb;
 
   real rate;
   int  list [$];
+  int  errors_before;
 
   initial begin
     if ($test$plusargs("bad_reference")) begin
@@ -783,6 +870,48 @@ module cdfa_lane_tb;
     $display("FIGURE lane_rate_first_touch %0.4f (tiles of 40 symbols on 6 rows, half the grants)", rate);
     cs_grant_pct = 100;
 
+    // late first touches in every row group: eight rows coded, then first touched again
+    // by the next tile only after 40 symbols elsewhere
+    errors_before = errors;
+    for (int g = 0; g < 24; g++) begin
+      int order [$];
+      int other;
+      other = (g == 0) ? 700 : 5;
+      order = {};
+      for (int k = 0; k < 32; k++) order.push_back(32 * g + 3 * (k % 8));
+      add_tile_in_order(220 + 2 * (g % 16), order);
+      order = {};
+      for (int k = 0; k < 40; k++) order.push_back(other);
+      for (int k = 0; k < 32; k++) order.push_back(32 * g + 3 * (k % 8));
+      add_tile_in_order(221 + 2 * (g % 16), order);
+      wait_done("late first touch");
+    end
+    $display("late first touch: 48 tiles, errors %0d", errors - errors_before);
+
+    // spaced symbols on resident rows issue with one latency whichever way holds the row
+    begin
+      int order [$];
+      int rows [8] = '{10, 11, 12, 13, 14, 15, 16, 17};
+      order = {};
+      for (int k = 0; k < 16; k++) order.push_back(rows[k % 8]);
+      for (int k = 0; k < 64; k++) order.push_back(rows[(5 * k) % 8]);
+      hold_at = token_total + 16;
+      add_tile_in_order(250, order);
+      while (token_next != hold_at) @(posedge clk);
+      repeat (40) @(posedge clk);
+      spaced <= 1'b1;
+      hold_at <= -1;
+      wait_done("spaced");
+      spaced <= 1'b0;
+      $display("spaced: %0d symbols, issue latency %0d to %0d cycles", latency_count, latency_min, latency_max);
+      if (latency_count != 64 || latency_min != latency_max) begin
+        $error("spaced: issue latency of resident rows from %0d to %0d cycles over %0d symbols", latency_min,
+               latency_max, latency_count);
+        errors++;
+      end
+    end
+
+    $display("victim order: %0d allocations checked, %0d out of order", victim_checks, victim_faults);
     $display("tiles %0d, bytes %0d, target writes %0d, errors %0d", tiles_checked, bytes_checked, target_writes, errors);
     if (errors == 0) begin
       $display("PASS");
