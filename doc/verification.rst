@@ -490,6 +490,56 @@ because the design itself reads 0.9697 there with seed 1 (run record Lane drain)
 cycle-exact limit on the drain phase fails the design in round 8. So no better test was
 found: the change is one cycle of one read, inside the spread that the seeds give.
 
+Another draw of mutants
+-----------------------
+
+A second draw of the sign-off command (``--seed 2``, run record Review 2) left the
+top-level runs short of the bar: 24 of 30 mutants caught (80%, against 85) and 14 of
+20 control mutants (70%). Of its twelve survivors, four act at the ports (17, 23, 100
+and 102), because no run makes the traffic that shows them. No run writes a LOAD while
+another is queued, none first touches a row of a late row group beyond the lookahead's
+reach, no frame ends without ``tok_tlast`` at the next header, and no check counts the
+beats held behind a waiting header. Four change timing alone (1, 5, 27 and 93), one
+only clock power (6), and three cannot act in ``cdfa`` (90, 91 and 108). The record
+gives each survivor's effect and the argument.
+
+The unit testbenches now catch all but 90 and 91 (``make unit``, also run by ``make
+ci``). Each new check fails on a copy of the RTL with its mutant and passes on the
+design with the default seed and seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit testbench and check
+   * - 1
+     - Lane, ``spaced`` phase: 64 symbols on eight resident rows, one every eight cycles,
+       issue at one latency (read inside the lane, since no port shows the issue)
+   * - 5
+     - Histogram: no write request beside a read of the same macro
+   * - 6
+     - Context store: ``cs_rsp_data`` holds without a response, outside the refresh copy
+   * - 17
+     - Histogram: ``tok_tready`` is low exactly when more than four beats are held
+   * - 23
+     - Lane, ``late first touch`` phase: eight rows of each row group first touched after
+       40 symbols on another row, judged by the byte check
+   * - 27
+     - Lane: the victim lies in the first non-empty class of the victim order, steps 1
+       to 5 (white-box, since a victim out of order moves the stall rates only within
+       the seeds' spread)
+   * - 93, 100
+     - Histogram, ``random`` run, unchanged
+   * - 102
+     - APB registers, unchanged: a second LOAD waits until the first is taken
+   * - 108
+     - Cost engine, ``+refuse`` phase: the histogram takes the swept set's half rows and
+       holds the last clear for six cycles; exactly one ``sweep_done``
+
+The top-level tests that would catch 17, 23, 100 and 102 were shown on scratch copies
+of the bench and the model (run record Review 2) but are not in the project yet, so
+the sign-off command's own draws still rest on the eleven runs as they stand.
+
 Behaviour without effect at the ports
 -------------------------------------
 
