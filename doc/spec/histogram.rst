@@ -344,11 +344,11 @@ are first read.
      - 1.99
    * - 16 words in one bank
      - Rows 0, 3 to 45, symbols 0 to 7
-     - 1.44 to 1.46
+     - 1.42 to 1.48
      - 1.40
    * - 32 words in one bank
      - Rows 0, 3 to 93 in rotation, symbols 0 to 7
-     - 0.40
+     - 0.40 (0.50 with seed 2)
      - 0.39
    * - Uniform
      - Any row of 0 to 767, any symbol
@@ -356,7 +356,11 @@ are first read.
      - 0.46
 
 The first three classes are the full-rate traffic. The last three stall, and their
-rates were measured in the unit testbench with seeds 1 to 3. The 16-word class holds
+rates were measured in the unit testbench (``make -f tb/unit/histogram.mk
+unit-histogram``, ``HISTOGRAM_RUNS=rates``) with the default seed and seeds 1 to 3
+(``HISTOGRAM_SEED``), alongside release 1.0: 16 words 1.424, 1.448, 1.482 and 1.451,
+32 words 0.400, 0.400, 0.500 and 0.400, uniform 0.491, 0.489, 0.490 and 0.490. Why seed
+2 runs the 32-word class at 0.50 has not been looked into. The 16-word class holds
 more words than the 12 entries, so a third of its words miss in turn. Every token of
 the 32-word class misses and uniform traffic misses on most tokens. Each miss needs a
 fill and the write-back of a dirty word, and both use the one read of the entries. The
