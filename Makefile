@@ -90,7 +90,7 @@ ci:
 	$(MAKE) final
 	$(MAKE) $(VIEWS)/$(TOP)_func_slow.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef
 	$(MAKE) test-checks
-	python3 scripts/check_route.py --timing $(BUILD)/reports/route.rpt --drc $(BUILD)/reports/route_drc.rpt
+	python3 scripts/check_route.py --timing $(BUILD)/reports/eco.rpt --drc $(BUILD)/reports/eco_drc.rpt
 	$(MAKE) equiv-final
 
 # whole sign-off of the level, then the project's own checks on the same layout

@@ -338,12 +338,17 @@ derates applied, because their arcs carry none. The reset inputs ``rst_n`` and
 ignores clock latency, as up to 390 ps looser. The output delays of a hand-off SDC are
 up to 29 ps tighter at SS and FF than sign-off's, because a number loses the clock
 reconvergence credit that the reference register shares with the launching one, and the
-inputs agree exactly. On route 3 the model and the netlist agreed within 3.2 ps at every
-data port and corner. On the closing layout the model reads the ``rpl_tvalid`` input's
-setup 16.9 ps worse than the netlist at SS (8.5 ps at TT, 6.6 ps at FF), over the check's
-5 ps, which stays open. The model writer's own table disagrees with the timer there, at
-the point where both read the same session (run record Views model): time
-``rpl_tvalid`` on the netlist with its SPEF where its setup margin matters.
+inputs agree exactly.
+
+Every data input has a buffer at its pin, and every output port whose value is also
+used inside the block is driven by a buffer of its own, so that the port net carries
+only that buffer and the port. The load outside therefore changes no internal path. On
+the closing layout (l6, built by ``make views`` at 8 threads) the model and the netlist
+agree within 4.4 ps at every data port and corner, against the check's 5 ps. Before the
+output buffers were added, the model read the ``rpl_tvalid`` input's setup 16.9 ps
+worse than the netlist at SS, because the model writer loads the outputs harder than the
+SDC while it characterises the inputs, and ``rpl_tvalid`` meets the net of
+``rpl_tready`` in its first gate (run record Views model).
 
 Seven-layer technology
 ----------------------
@@ -375,11 +380,6 @@ passed when this note was written.
 Open and estimated items
 ------------------------
 
-- The Liberty models read the ``rpl_tvalid`` input's setup up to 16.9 ps worse than the
-  netlist (SS), over the views check's 5 ps. The error is on the safe side. It lies in
-  the model writer: at the model's first table point the writer's setup value for that
-  input is 14.7 to 20.5 ps above the timer's in the same session, while its hold values
-  and every value of ``rpl_tlast`` agree (run record Views model).
 - The hand-off SDCs' output delays are up to 51 ps tighter at SS than the sign-off SDC's
   (``axi_awaddr``), because a number loses the clock reconvergence credit. They are safe
   to use, and the difference is the chip's to recover by timing the block flat.

@@ -4,7 +4,7 @@ PLATFORM_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef
 PLATFORM_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 ROUTED_IMAGE ?= doc/images/routed.png
 
-.PHONY: scan cts route final gds power_sources scan_sim scan_sim_cut routed_picture
+.PHONY: scan cts route eco final gds power_sources scan_sim scan_sim_cut routed_picture
 
 # scan chains stitched by location
 scan: $(BUILD)/scan/$(TOP).odb
@@ -24,10 +24,16 @@ route: $(BUILD)/route/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SDC_FILES)
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1
 
+# ECO on the routed database: a buffer for each output port whose net feeds logic inside
+eco: $(BUILD)/eco/$(TOP).odb
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(SDC_FILES)
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+
 # fill, supplies, final database, DEF and netlist
 final: $(BUILD)/final/$(TOP).odb
 
-$(BUILD)/final/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/final.tcl
+$(BUILD)/final/$(TOP).odb: $(BUILD)/eco/$(TOP).odb flow/final.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1
 
 gds: $(BUILD)/final/$(TOP).gds
@@ -54,7 +60,7 @@ scan_sim_cut: $(BUILD)/final/$(TOP).odb
 
 routed_picture: $(ROUTED_IMAGE)
 
-$(ROUTED_IMAGE): $(BUILD)/route/$(TOP).odb flow/picture.tcl
+$(ROUTED_IMAGE): $(BUILD)/eco/$(TOP).odb flow/picture.tcl
 	mkdir -p $(dir $@)
-	CDFA_TECH_LEF=$(TECH_LEF) CDFA_DEF=$(BUILD)/route/$(TOP).def CDFA_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	CDFA_TECH_LEF=$(TECH_LEF) CDFA_DEF=$(BUILD)/eco/$(TOP).def CDFA_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1

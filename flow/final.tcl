@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/route/cdfa.odb
+read_db $build/eco/cdfa.odb
 file mkdir $build/final
 
 # fill: wide decaps first, so that the gaps take about a tenth of the instances that

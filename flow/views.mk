@@ -83,8 +83,8 @@ $(VIEW_CHECKS)/model_%.ports: $(VIEWS)/$(TOP)_func_%.sdc $(VIEWS)/$(TOP).v $(VIE
 	$(call model_timing,model)
 
 # A probe, outside the views check: each named input's setup and hold margin as the timer gives it at the model's
-# first table point (0 ps on the input and the clock), against that table entry. It fails on rpl_tvalid, whose
-# setup the model overstates, and passes on rpl_tlast (run record Views model).
+# first table point (0 ps on the input and the clock), against that table entry. It failed on rpl_tvalid before
+# the output ports had buffers of their own (run record Views model).
 MODEL_PROBE_PORTS ?= rpl_tvalid rpl_tlast
 
 $(VIEW_CHECKS)/probe_%.margins: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_%.spef $(MODEL_SDC) \

@@ -93,11 +93,71 @@ table:
   twice;
 - the port drivers: the model SDC has none, and the probe sets 0 ps on both pins.
 
-What inside the writer gives the other value was not found: its internals were not
-read, and its debug output for this step printed nothing.
+The cause
+---------
 
-Consequence
------------
+A later session took the slow-corner session apart one arc at a time, in scratch
+scripts that wrote a model and read the timer after each change (not committed; the
+steps are given here):
+
+- With the setup check of two of the three registers disabled
+  (``set_disable_timing -from CLK -to D``), each register alone gave the same offset:
+  ``ready_q`` -62.92 ps in the model against -83.45 ps from the timer, ``window`` -206.79
+  against -226.71 and ``capture_valid`` -219.57 against -241.02 (rising input). So the
+  offset lies in the path's common start, not at an endpoint. A ``set_false_path -to``
+  did not serve, because the model writer leaves out exceptions with ``-to``.
+- The path's first gate after the input buffer is a NAND2 whose other input is the net
+  of the output port ``rpl_tready`` (``accept = rpl_tvalid & ready_q``, and
+  ``rpl_tready`` is ``ready_q``). That net carries the port's load and two internal
+  loads, and its slew (155 ps at SS with the SDC's 4 fF) sets the NAND's output slew,
+  which the timer takes as the worst over the gate's inputs. With the arc from that
+  input disabled, model and timer agreed exactly (-91.73 ps both).
+- Sweeping the load on ``rpl_tready`` in the timer moved the margin from -86.5 ps
+  (0 fF) through -83.5 (4 fF) to -58.8 ps (46 fF). The model's -62.92 ps sits near
+  40 fF: while it characterises an input, the writer loads the output ports harder than
+  the SDC does, and the difference reaches inputs only through a net that feeds an output
+  port and internal logic at once.
+
+Eighty-three output ports of the closing layout had such a net (the AXI write data,
+``rpl_tready``, ``tok_tready``, ``apb_pready`` and others). The placement stage buffers
+only the inputs.
+
+The fix
+-------
+
+An ECO stage on the routed database (``make eco``, between routing and fill) gives each
+output port whose net has an internal load a buffer of its own (BUFx4), so that the port
+net carries only the buffer and the port. Only the new cells may move. The run, at 8
+threads on the routed database of layout l5, inserted 83 buffers, moved six of them up
+to 18.2 um to find a free site, and routed them with no router violation (three passes,
+2.4 s). Its extracted timing: no negative setup slack, worst hold 6.6 ps at the
+corners loaded together, against 3.8 ps on the routed database before it.
+
+The views built again from that layout (``make views``, 8 threads) pass their check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest setup difference, model minus netlist (ps)
+     - Largest hold difference (ps)
+   * - SS
+     - -4.4 (``rpl_tlast``)
+     - +3.8 (``rpl_tlast``)
+   * - TT
+     - -4.3 (``rpl_tlast``)
+     - +3.8 (``rpl_tlast``)
+   * - FF
+     - -3.9 (``rpl_tlast``)
+     - +3.4 (``rpl_tlast``)
+
+``make model-probe`` now passes at every corner: ``rpl_tvalid``'s setup at SS reads
+-87.53 ps (rise) and -82.10 ps (fall) in the model and in the timer alike, and every
+other probed value agrees within 0.01 ps. The layout with the ECO is l6, and its
+figures at sign-off are in the run records of the whole runs made on it.
+
+Consequence on layout l5
+------------------------
 
 The model errs on the safe side, by at most 20.5 ps of setup on one input at SS. The
 views check stays failing on it, with its 5 ps tolerance unchanged, so ``make views`` and

@@ -1,0 +1,97 @@
+# slow and fast corners, as in the route stage
+define_corners slow fast
+rename read_liberty read_liberty_any
+proc read_liberty {file} { read_liberty_any -corner slow $file }
+source flow/setup.tcl
+rename read_liberty {}
+rename read_liberty_any read_liberty
+
+foreach vt {LVT SLVT} {
+    foreach group [list AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz OA_${vt}_FF_nldm_211120.lib.gz \
+                       SIMPLE_${vt}_FF_nldm_211120.lib.gz SEQ_${vt}_FF_nldm_220123.lib] {
+        read_liberty -corner fast $lib_dir/asap7sc7p5t_$group
+    }
+}
+read_liberty -corner fast $lib_dir/fakeram_256x128.lib
+
+read_db $build/route/cdfa.odb
+set ::clock_tree_built 1
+read_sdc $env(CDFA_SDC)
+set_propagated_clock [all_clocks]
+source flow/rc.tcl
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $build/eco $build/reports
+
+# Output ports whose net also feeds logic inside the block get a buffer of their own. Without it the load
+# outside sets the slew inside, and the block's timing model, which loads its outputs harder than the SDC
+# does, overstates the setup of inputs whose paths meet such a net (rpl_tvalid through rpl_tready).
+set block [ord::get_db_block]
+set shared {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { continue }
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} { lappend shared [$bterm getName] }
+}
+puts "output ports that share their net with logic: [llength $shared]"
+
+# only the new buffers may move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+set touched {}
+foreach name $shared {
+    set port [get_ports $name]
+    set old_net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $port -buffer_name port_buffer \
+                    -net_name port_net]
+    set new_net [[$block findBTerm $name] getNet]
+    lappend touched $old_net $new_net
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# the old wires end at the port pins
+foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
+detailed_route {*}$route_args
+check_placement
+
+write_db $build/eco/cdfa.odb
+write_def $build/eco/cdfa.def
+
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set report $build/reports/eco.rpt
+report_wns -digits 1 > $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+foreach name $shared {
+    report_checks -through [get_ports $name] -path_delay max -digits 1 -format end >> $report
+}
+report_design_area >> $report
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
