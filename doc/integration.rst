@@ -343,12 +343,12 @@ inputs agree exactly.
 Every data input has a buffer at its pin, and every output port whose value is also
 used inside the block is driven by a buffer of its own, so that the port net carries
 only that buffer and the port. The load outside therefore changes no internal path. On
-the closing layout (l6, built by ``make views`` at 8 threads) the model and the netlist
-agree within 4.4 ps at every data port and corner, against the check's 5 ps. Before the
-output buffers were added, the model read the ``rpl_tvalid`` input's setup 16.9 ps
-worse than the netlist at SS, because the model writer loads the outputs harder than the
-SDC while it characterises the inputs, and ``rpl_tvalid`` meets the net of
-``rpl_tready`` in its first gate (run record Views model).
+the closing layout (l5e, which is l5 with the ECO stage, views built by ``make views``
+at 8 threads) the model and the netlist agree within 4.4 ps at every data port and
+corner, against the check's 5 ps. Before the output buffers were added, the model read
+the ``rpl_tvalid`` input's setup 16.9 ps worse than the netlist at SS, because the
+model writer loads the outputs harder than the SDC while it characterises the inputs,
+and ``rpl_tvalid`` meets the net of ``rpl_tready`` in its first gate (run record Views model).
 
 Seven-layer technology
 ----------------------

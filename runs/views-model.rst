@@ -153,8 +153,9 @@ The views built again from that layout (``make views``, 8 threads) pass their ch
 
 ``make model-probe`` now passes at every corner: ``rpl_tvalid``'s setup at SS reads
 -87.53 ps (rise) and -82.10 ps (fall) in the model and in the timer alike, and every
-other probed value agrees within 0.01 ps. The layout with the ECO is l6, and its
-figures at sign-off are in the run records of the whole runs made on it.
+other probed value agrees within 0.01 ps. The layout with the ECO is called l5e (l6
+is the capped layout of run record Route 4), and its figures at sign-off are in the
+run records of the whole runs made on it.
 
 Consequence on layout l5
 ------------------------
