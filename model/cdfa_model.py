@@ -340,6 +340,7 @@ class FrameResult:
     histogram: dict
     primary_rows: list
     tiles: list = field(default_factory=list)
+    closed_by_header: bool = False
 
 
 @dataclass
@@ -356,8 +357,9 @@ def split_frames(beats, header_beats):
     current = None
     for beat in beats:
         if header_beats and beat.user:
+            # a header inside a frame closes it, and the frame keeps a last beat without tlast
             if current is not None:
-                raise ValueError("header beat inside a frame")
+                frames.append(current)
             current = [beat]
         else:
             if current is None:
@@ -478,6 +480,7 @@ def run_case(case):
 
         # intake and sweep
         header, histogram, errors, tokens = intake(config, token_beats)
+        closed_by_header = not token_beats[-1].last
         token_errors += len(errors)
         totals = [candidate_total(histogram, candidates[k]) if known[k] else TOTAL_UNKNOWN
                   for k in range(SETS)]
@@ -486,11 +489,12 @@ def run_case(case):
 
         # decision
         header_error, refresh_allowed, primary, refresh, target = decide(
-            header, bool(errors), totals, loaded)
-        token_error = int(bool(errors) or header_error)
+            header, bool(errors) or closed_by_header, totals, loaded)
+        token_error = int(bool(errors) or closed_by_header or header_error)
         frame = FrameResult(header["mask"], refresh_allowed, header["update_tile"],
                             header_error, token_error, primary, refresh, target,
-                            totals, tokens, errors, histogram, candidates[primary])
+                            totals, tokens, errors, histogram, candidates[primary],
+                            closed_by_header=closed_by_header)
 
         # encode
         primary_rows = candidates[primary]

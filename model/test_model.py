@@ -270,6 +270,28 @@ def test_case_end_to_end():
         assert saved[:15] == expected[:15] and saved[15] == 0
 
 
+def test_header_closes_frame():
+    apb = [(model.REG_SET_BASE + 4 * k, model.MEMORY_BASE + model.SET_STRIDE * k) for k in range(4)]
+    apb.append((model.REG_MAP, model.map_entry_word(0, 64, 4)))
+    memory = [[24576, 16384, 8192] + [0] * 13 for _ in range(model.MEMORY_ROWS)]
+    word = model.token_word(1, 3, 0, 0)
+    tokens = [model.Beat(model.header_word(1, True, 1, 0), user=True),
+              model.Beat(word | word << 32),
+              model.Beat(model.header_word(1, False, 0, 0), user=True),
+              model.Beat(word | word << 32, last=True)]
+    replay = []
+    for _ in range(2):
+        start = model.token_word(1, 3, 0, 0, start=True)
+        end = model.token_word(2, 3, 0, 0, end=True)
+        replay += [model.Beat(start | start << 32), model.Beat(end | end << 32, last=True)]
+    result = model.run_case(model.Case(apb, [0, 1], memory, tokens, replay))
+    first, second = result.frames
+    assert first.closed_by_header and first.token_error and not first.errors and first.tokens == 2
+    assert first.refresh_allowed and not first.refresh and not result.loaded[1]
+    assert not second.closed_by_header and not second.token_error and second.tokens == 2
+    assert result.memory == memory
+
+
 # every tile of every bench case
 
 def case_results():
@@ -319,10 +341,11 @@ def test_case_files():
             lane_bytes = [(entry >> 8 & 255, entry & 255, bool(entry >> 17 & 1))
                           for entry in found[:-1] if (entry >> 18) & 1 == lane]
             assert lane_bytes == result.bytes[lane], name
-        for file_name, beats in (("tokens.hex", case.tokens), ("replay.hex", case.replay)):
+        # a token frame begins with its header, and a replay frame ends with its tlast
+        for file_name, beats, bit in (("tokens.hex", case.tokens, 73), ("replay.hex", case.replay, 72)):
             entries = read_entries(os.path.join(folder, file_name), 80)
             assert entries[-1] == 1 << 79 and len(entries) == len(beats) + 1
-            assert sum(entry >> 72 & 1 for entry in entries) == len(result.frames)
+            assert sum(entry >> bit & 1 for entry in entries[:-1]) == len(result.frames)
         for file_name, rows in (("memory.hex", case.memory), ("expect_memory.hex", result.memory)):
             entries = read_entries(os.path.join(folder, file_name), 256)
             assert entries == [model.row_to_int(row) for row in rows], name
