@@ -165,13 +165,15 @@ def costly_tile(rng, rows, length, primary):
 # streams
 
 def frame(tiles, mask=0, refresh_allowed=False, target=0, update_tile=0, replay="packed",
-          half_beats=()):
-    """tiles: list of (tile, lane, tokens); tokens are (type, index, symbol)."""
+          half_beats=(), tlast=True):
+    """tiles: list of (tile, lane, tokens); tokens are (type, index, symbol). A frame without
+    tlast is closed by the next frame's header."""
     return {
         "header": model.header_word(mask, refresh_allowed, target, update_tile),
         "tiles": tiles,
         "replay": replay,
         "half_beats": half_beats,
+        "tlast": tlast,
     }
 
 
@@ -203,7 +205,7 @@ def token_beats(spec):
         else:
             beats.append(model.Beat(pair[0], 0x0F))
         position += len(pair)
-    beats[-1].last = True
+    beats[-1].last = spec["tlast"]
     return beats
 
 
@@ -450,6 +452,14 @@ def framing():
 
     frames.append(frame([(6, 0, coefficient_tile(rng, 33, 2, pool)),
                          (7, 1, coefficient_tile(rng, 34, 2, pool))], mask=1))
+
+    # no tlast: the next header closes the frame with a token error, so C3 is not saved
+    # and no longer loaded when the following frame, which C3 would win, is swept
+    frames.append(frame([(8, 0, coefficient_tile(rng, 36, 3, pool)),
+                         (9, 1, coefficient_tile(rng, 28, 3, pool))],
+                        mask=7, refresh_allowed=True, target=3, update_tile=8, tlast=False))
+    frames.append(frame([(10, 0, coefficient_tile(rng, 60, 3, pool)),
+                         (11, 1, coefficient_tile(rng, 60, 3, pool))], mask=7))
     return memory, [0, 1, 2, 3], frames
 
 
@@ -468,6 +478,30 @@ def drain_race():
     tiles = [(0, 0, tokens), (1, 1, coefficient_tile(rng, 8, 1, list(range(300, 400))))]
     frames = [frame(tiles, mask=1, refresh_allowed=True, target=2, update_tile=0)]
     return memory, [0, 1, 2], frames
+
+
+def first_touch():
+    # For each row group, a tile codes eight rows of the group and the lane writes them back
+    # to its store. The lane's next tile spends 40 symbols on a row elsewhere and only then
+    # touches those rows, beyond the lookahead's reach at the tile start, so each of them
+    # must come from the primary again. Lane 1 takes the groups in another order.
+    rng = random.Random(808)
+    memory = memory_image((0, 1, 2, 3))
+    frames = []
+    for half in range(2):
+        tiles = []
+        for step in range(12):
+            for lane in range(2):
+                group = (12 * half + step + 12 * lane) % 24
+                rows = list(range(32 * group, 32 * group + 8))
+                other = 700 if group == 0 else 5
+                first = [token(rows[k % 8], draw_symbol(rng, rows[k % 8], 1)) for k in range(24)]
+                second = [token(other, draw_symbol(rng, other, 1)) for _ in range(40)]
+                second += [token(rows[k % 8], draw_symbol(rng, rows[k % 8], 1)) for k in range(24)]
+                tiles.append((4 * step + lane, lane, first))
+                tiles.append((4 * step + 2 + lane, lane, second))
+        frames.append(frame(tiles, mask=7))
+    return memory, [0, 1, 2, 3], frames
 
 
 def error_tile(rng, length, regime, pool):
@@ -575,6 +609,27 @@ def check_framing(result, case):
     assert frames[4].tokens == 0 and not frames[4].tiles
     half = [beat.keep for beat in case.replay if beat.keep not in (0xFF,)]
     assert 0xF0 in half and 0x0F in half and 0x00 in half
+    assert len(frames) > 3 and len(case.tokens) > 11
+    closed = frames[6]
+    assert closed.closed_by_header and closed.token_error and not closed.errors
+    assert closed.refresh_allowed and not closed.refresh and not result.loaded[3]
+    assert frames[7].totals[3] < min(frames[7].totals[:3]) and frames[7].primary != 3
+
+
+def check_first_touch(result, case):
+    groups = [set(), set()]
+    for frame in result.frames:
+        tiles = {}
+        for tile in frame.tiles:
+            tiles.setdefault(tile.lane, []).append(tile)
+        for lane, lane_tiles in tiles.items():
+            for first, second in zip(lane_tiles[0::2], lane_tiles[1::2]):
+                rows = {row for row, _, _ in first.symbols}
+                late = [row for row, _, _ in second.symbols[40:]]
+                assert set(late) == rows and len({row // 32 for row in rows}) == 1
+                assert all(first.rows[row] != frame.primary_rows[row] for row in rows)
+                groups[lane].add(late[0] // 32)
+    assert groups[0] == groups[1] == set(range(24)), groups
 
 
 def check_errors(result, case):
@@ -600,6 +655,7 @@ CHECKS = {
     "framing": check_framing,
     "drain_race": check_drain_race,
     "errors": check_errors,
+    "first_touch": check_first_touch,
 }
 
 BUILDERS = {
@@ -611,6 +667,7 @@ BUILDERS = {
     "errors": errors,
     "reset": reset,
     "drain_race": drain_race,
+    "first_touch": first_touch,
 }
 
 

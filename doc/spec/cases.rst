@@ -50,7 +50,8 @@ Entries in detail
 Every case writes ``SET_BASE[0]`` to ``SET_BASE[3]`` with the addresses above and all 16
 ``MAP`` entries. A header beat has ``tkeep`` 0xFF. Token beats carry the same token words
 as the replay, with their ``start`` and ``end`` bits, which the token stream ignores. A
-frame's tokens are sent on the token stream in tile order.
+frame's tokens are sent on the token stream in tile order. A frame's last token beat has
+``tlast`` set, except in a frame that the next header closes.
 
 In ``expect_frames.hex`` the target is the header's ``target`` when ``refresh_allowed``
 is set and the header has no error, and zero otherwise. Refresh can be clear with a
@@ -145,14 +146,17 @@ distributions (C1 to C3) and a mildly skewed default (C0), with zero counters.
        masked in and scores lowest but is not chosen. C3 is never loaded.
    * - ``framing``
      - C0 to C3
-     - 6
+     - 8
      - A one-tile frame of 41 tokens on lane 0 (lane 1 idle, half beats on both
        streams). A three-tile frame of 23, 57 and 31 tokens in which each pair of tiles
        starts on a fresh replay beat, so half beats fall inside the frame, with token
        beats holding one token (``tkeep`` 0x0F and 0xF0) inside the frame, refresh into
        C1 with update tile 2. A six-tile frame in which lane 0 ends tile 2 and starts
        tile 4 on row 31 in consecutive tokens. A frame whose last token is on row 0. An
-       empty frame. A two-tile frame after it.
+       empty frame. A two-tile frame after it. A two-tile frame with refresh allowed
+       into C3 whose last beat has no ``tlast``, so the next header closes it with a
+       token error and C3 is no longer loaded. A last frame on which C3 would score
+       lowest.
    * - ``errors``
      - C0 to C2
      - 3
@@ -166,3 +170,10 @@ distributions (C1 to C3) and a mildly skewed default (C0), with zero counters.
      - C0, C1, C3
      - 2
      - Two frames of two tiles (115 and 114 tokens). Frame 1 saves C2.
+   * - ``first_touch``
+     - C0 to C3
+     - 2
+     - Each lane takes the 24 row groups of 32 rows in turn, twelve a frame, lane 1
+       twelve groups behind lane 0. For each group a tile of 24 tokens on the group's
+       first eight rows is followed on the same lane by a tile of 64 tokens, 40 on row 5
+       (row 700 for group 0) and then 24 on the same eight rows.
