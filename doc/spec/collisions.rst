@@ -18,7 +18,8 @@ order is free and any model may choose it.
      - The sweep starts only after every count of the frame has been written to its
        set, so the sweep reads final counts and no count leaks into a later frame.
    * - A header for a set that is still being swept or cleared
-     - The header waits (``tok_tready`` low once the queue fills) until the set is clear.
+     - The header waits until the set is clear. ``tok_tready`` falls once the path
+       behind the header is full (Intake and histogram, Frame boundaries).
    * - Back-to-back symbols of one lane on one row
      - The second symbol is coded with the row as adapted by the first, in the next
        cycle. At a tile start the row is read again from the primary, never forwarded.

@@ -13,12 +13,13 @@ Token intake
 
 Every ``tok_`` input is registered at the pin, and ``tok_tready`` is a flop. A beat
 taken at the pins moves into a queue of four beats, or straight into the head register
-when the queue is empty, and the head register drives the output beat. ``tok_tready``
-is high in a cycle only if the beats held in the pin register, the queue and the head
-register, together with a beat taken in that cycle, still fit, so no beat is ever
-refused after it was taken. ``accept_enable`` from the frame control holds
-``tok_tready`` low, one cycle later, while the core is not ready (during and after a
-core reset until the clear has ended and the configuration image has arrived).
+when the queue is empty, and the head register drives the output beat. The pin
+register, the queue and the head register hold at most five beats together.
+``tok_tready`` is high in a cycle only if the beats held there, together with a beat
+taken in that cycle, still fit, so no beat is ever refused after it was taken.
+``accept_enable`` from the frame control holds ``tok_tready`` low, one cycle later,
+while the core is not ready (during and after a core reset until the clear has ended
+and the configuration image has arrived).
 
 .. list-table:: ``cdfa_token_in`` ports (besides ``clk`` and ``rst``)
    :header-rows: 1
@@ -220,6 +221,11 @@ are written back ahead of other write-backs, and once no entry of the set is dir
 pending and its last write has been granted, ``frame_settled`` pulses and the set's
 entries are invalidated. The next frame's tokens are counted into the other set in the
 meantime. Frames settle in the order in which they closed.
+
+While a header waits, the beats behind it fill the path. Once eleven beats have been
+taken at the pins, counted from the header, ``tok_tready`` stays low until the header is
+accepted. They are the header in the lookup stage, four beats in the input queue, one in
+the context map's output register and five in the token intake.
 
 Special cases:
 
