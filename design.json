@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=first_touch"
     ],
     "timescale": "1ns/1ps"
   },

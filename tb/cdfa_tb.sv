@@ -1167,6 +1167,12 @@ module cdfa_tb;
     run_case(1'b0);
   endtask
 
+  task automatic run_first_touch();
+    case_name = "first_touch";
+    load_case(case_name);
+    run_case(1'b0);
+  endtask
+
   // watchdog
   real deadline_ns = 4.0e5;
 
@@ -1214,6 +1220,7 @@ module cdfa_tb;
       "refresh": run_refresh();
       "candidates": run_candidates();
       "framing": run_framing();
+      "first_touch": run_first_touch();
       "drain_race": run_drain_race();
       "errors": run_errors();
       "core_reset": run_core_reset();
