@@ -268,6 +268,9 @@ module cdfa_tb;
   longint irq_rise_cycles [$];
   logic irq_previous = 1'b0;
 
+  // LOAD writes back to back
+  bit queued_loads = 1'b0;
+
   always #(period_ns / 2.0) clk = ~clk;
 
   initial begin
@@ -464,6 +467,32 @@ module cdfa_tb;
       if (accepted)
         wait_load(int'(load_list[i][1:0]), 1'b0);
     end
+  endtask
+
+  // every LOAD written at once, each write waiting while another load is held
+  task automatic run_queued_loads();
+    bit accepted;
+    bit finished;
+    logic [31:0] status;
+    logic [3:0] sets;
+    sets = '0;
+    u_memory.mark();
+    for (int i = 0; i < load_count; i++) begin
+      issue_load(int'(load_list[i][1:0]), accepted);
+      sets[load_list[i][1:0]] = 1'b1;
+    end
+    finished = 1'b0;
+    for (int poll = 0; poll < 2000 && !finished; poll++) begin
+      read_register(REG_STATUS, status);
+      finished = !status[4] && !status[5] && (status[3:0] & sets) == sets;
+    end
+    while (!u_memory.idle())
+      @(posedge clk);
+    if (!finished || u_memory.ar_since_mark != 48 * load_count)
+      fail($sformatf("%0d LOADs written back to back read %0d bursts, expected %0d (STATUS 0x%08h)", load_count,
+                     u_memory.ar_since_mark, 48 * load_count, status));
+    else
+      $display("%t %0d LOADs written back to back read %0d bursts", $realtime, load_count, u_memory.ar_since_mark);
   endtask
 
   // loads set 3 with every beat answered SLVERR; it must stay not loaded
@@ -719,7 +748,10 @@ module cdfa_tb;
     configure();
     if (with_error_load)
       error_load();
-    run_loads();
+    if (queued_loads)
+      run_queued_loads();
+    else
+      run_loads();
     start_traffic();
     finish_case();
   endtask
@@ -1142,6 +1174,7 @@ module cdfa_tb;
   task automatic run_refresh();
     case_name = "refresh";
     load_case(case_name);
+    queued_loads = 1'b1;
     target_load_test = 1'b1;
     u_bytes.ready_percent = 60;
     run_case(1'b0);
