@@ -18,6 +18,7 @@ module cdfa_tb;
   localparam logic [11:0] REG_DECISION_CYCLES = 12'h0A8;
   localparam logic [31:0] ID_VALUE = 32'h4344_4641;
   localparam real STALL_LANE_FLOOR = 0.6649;
+  localparam int INTAKE_BEATS = 11;
 
   // clocks and resets
   real period_ns = 0.952;
@@ -267,6 +268,10 @@ module cdfa_tb;
   int release_on_irq_frames = 0;
   longint irq_rise_cycles [$];
   logic irq_previous = 1'b0;
+
+  // intake capacity behind a waiting header
+  bit intake_hold_test = 1'b0;
+  int intake_hold_frame = 3;
 
   // LOAD writes back to back
   bit queued_loads = 1'b0;
@@ -659,6 +664,49 @@ module cdfa_tb;
     target_load_done = 1'b1;
   endtask
 
+  // With the replay of frame 0 held back, the sweep of frame 1 cannot start, so H1 stays
+  // full and the header of the given odd frame waits for it with the path full behind it.
+  task automatic check_intake_capacity(input int frame);
+    int header_position;
+    int headers_seen;
+    int low_cycles;
+    int taken;
+    longint start_cycle;
+    header_position = -1;
+    headers_seen = 0;
+    for (int i = 0; i < u_tokens.length && header_position < 0; i++)
+      if (u_tokens.beats[i][73]) begin
+        if (headers_seen == frame)
+          header_position = i;
+        headers_seen++;
+      end
+    if (header_position < 0 || header_position + INTAKE_BEATS > u_tokens.length) begin
+      fail($sformatf("case has no header of frame %0d with %0d beats from it", frame, INTAKE_BEATS));
+      return;
+    end
+
+    // The slowest traffic class fills ten beats in well under 100 cycles, so a low
+    // tok_tready for 1,000 cycles is judged as the stop.
+    start_cycle = clk_cycle;
+    low_cycles = 0;
+    while (low_cycles < 1000 && clk_cycle < start_cycle + 50000 && !checker_abort) begin
+      @(posedge clk);
+      if (u_tokens.position > header_position && !tok_tready)
+        low_cycles++;
+      else
+        low_cycles = 0;
+    end
+    taken = u_tokens.position - header_position;
+    if (low_cycles < 1000)
+      report_frame($sformatf("token stream not stopped at the header of frame %0d, %0d beats taken from it",
+                             frame, taken));
+    else if (taken != INTAKE_BEATS)
+      report_frame($sformatf("tok_tready low with %0d beats taken from the waiting header of frame %0d, expected %0d",
+                             taken, frame, INTAKE_BEATS));
+    else
+      $display("%t header of frame %0d waiting with %0d beats taken from it", $realtime, frame, taken);
+  endtask
+
   task automatic frame_checker();
     bit seen;
     checker_running = 1'b1;
@@ -672,6 +720,8 @@ module cdfa_tb;
         break;
       check_frame(frame);
       frames_checked = frame + 1;
+      if (intake_hold_test && frame == 0)
+        check_intake_capacity(intake_hold_frame);
       if (u_replay.release_frames < frame + 1)
         u_replay.release_frames = frame + 1;
       if (target_load_test && !target_load_done && frame_list[frame][162] && frame_list[frame][164:163] != 0) begin
@@ -1196,6 +1246,7 @@ module cdfa_tb;
   task automatic run_framing();
     case_name = "framing";
     load_case(case_name);
+    intake_hold_test = 1'b1;
     u_replay.valid_percent = 85;
     run_case(1'b0);
   endtask
