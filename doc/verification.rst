@@ -49,9 +49,9 @@ Checks of every run
 
 Every run resets both domains, reads ``ID`` and ``PARAMS``, writes the case's register
 writes and ``IRQ_ENABLE`` bit 0, runs the case's loads (each one waited for through
-``STATUS``), and then offers the token stream continuously. The replay of frame N is
-offered once the bench has read frame N's decision, so that no decision can be
-overwritten before it is read.
+``STATUS``, except in the ``refresh`` run), and then offers the token stream
+continuously. The replay of frame N is offered once the bench has read frame N's
+decision, so that no decision can be overwritten before it is read.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +109,11 @@ Runs
      - 1, 2
    * - ``refresh``
      - refresh
-     - Four-tile frame with the update tile followed by another tile on lane 0, byte
-       stream ready 60% of cycles, a load of the target during the encode
-     - Saved context, load held until the save ends
+     - The case's three ``LOAD`` writes back to back. Four-tile frame with the update
+       tile followed by another tile on lane 0, byte stream ready 60% of cycles, a load
+       of the target during the encode
+     - 48 read bursts for each ``LOAD`` and every loaded set marked loaded, saved
+       context, load held until the save ends
      - 3, 16, 18, 19
    * - ``candidates``
      - candidates
@@ -125,8 +127,12 @@ Runs
    * - ``framing``
      - framing
      - One-tile, three-tile and unequal-tile frames, a tile change on one row, a frame
-       ending on row 0, an empty frame, replay offered 85% of cycles
-     - As every run
+       ending on row 0, an empty frame, a frame that the next header closes, replay
+       offered 85% of cycles. The replay of frame 0 is held back until the token stream
+       has stopped at the header of frame 3
+     - ``tok_tready`` low for 1,000 cycles with exactly eleven beats taken from the
+       header of frame 3, and the closed frame's token error as every run checks its
+       decision
      - 6, 8, 9, 19
    * - ``drain_race``
      - drain_race
@@ -180,6 +186,14 @@ Runs
        beats taken are of different lanes whenever both lanes appear among the first 12.
        At least one stall must be judged.
      - 2, 6, 9, 19
+   * - ``first_touch``
+     - first_touch
+     - On each lane, for each of the 24 row groups, a tile on eight rows of the group
+       and then a tile that touches those rows again only after 40 symbols on another
+       row, beyond the lookahead's reach at the tile start
+     - As every run: the late first touches must read the primary, not the rows that
+       the lane wrote back from the tile before
+     - 9
 
 Figures
 -------
@@ -244,16 +258,32 @@ began and are not judged.
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
 
+Held intake
+-----------
+
+The framing run checks the intake's depth from the frame rules alone. While the replay
+of frame 0 is held back, the encode of frame 0 cannot end, so the sweep of frame 1
+cannot start and H1 is not cleared. The header of frame 3, which needs H1, waits as long
+as the replay is held, and the beats behind it fill the path until ``tok_tready`` stays
+low with eleven beats taken from the header (Intake and histogram, Frame boundaries).
+The bench judges the count once ``tok_tready`` has been low for 1,000 cycles. Ten beats
+of the slowest traffic class of the histogram's rate table (0.39 tokens a cycle) take
+about 50 cycles, so no stall of the path on misses lasts that long. The replay of frame
+0 is then released and the case runs to its end. The run passes with seeds 1 to 5.
+
 Four-state runs
 ---------------
 
 The runs are also run in the four-state simulator, from the bench's file list with the
-kit's sequential cells and without their timing blocks. All eleven passed there on the
-RTL of commit ``e72c80f`` with seed 1, with the workload's ``lane_rate`` at 1.0000 as in
+kit's sequential cells and without their timing blocks. The eleven runs as they stood
+before ``first_touch`` and the checks of the second mutant draw passed there on the RTL
+of commit ``e72c80f`` with seed 1, with the workload's ``lane_rate`` at 1.0000 as in
 Verilator, and the ten runs before ``drain_race`` had given the same figures as in
-Verilator on the earlier RTL. The ``both_resets`` and ``backpressure`` runs end after
-231,270 and 83,728 cycles there, against 231,585 and 82,908 in Verilator, because the
-two simulators draw different random values from the same seed.
+Verilator on the earlier RTL. The ``first_touch`` run and the new checks of the
+``framing`` and ``refresh`` runs have run only in Verilator. The ``both_resets`` and
+``backpressure`` runs end after 231,270 and 83,728 cycles there, against 231,585 and
+82,908 in Verilator, because the two simulators draw different random values from the
+same seed.
 
 Design review coverage
 ----------------------
@@ -493,15 +523,15 @@ found: the change is one cycle of one read, inside the spread that the seeds giv
 Another draw of mutants
 -----------------------
 
-A second draw of the sign-off command (``--seed 2``, run record Review 2) left the
-top-level runs short of the bar: 24 of 30 mutants caught (80%, against 85) and 14 of
-20 control mutants (70%). Of its twelve survivors, four act at the ports (17, 23, 100
-and 102), because no run makes the traffic that shows them. No run writes a LOAD while
-another is queued, none first touches a row of a late row group beyond the lookahead's
-reach, no frame ends without ``tok_tlast`` at the next header, and no check counts the
-beats held behind a waiting header. Four change timing alone (1, 5, 27 and 93), one
-only clock power (6), and three cannot act in ``cdfa`` (90, 91 and 108). The record
-gives each survivor's effect and the argument.
+A second draw of the sign-off command (``--seed 2``, run record Review 2) left the top-
+level runs short of the bar: 24 of 30 mutants caught (80%, against 85) and 14 of 20
+control mutants (70%). Of its twelve survivors, four act at the ports (17, 23, 100 and
+102), because no run then made the traffic that shows them. No run wrote a LOAD while
+another was held, none first touched a row of a late row group beyond the lookahead's
+reach, no frame ended without ``tok_tlast`` at the next header, and no check counted the
+beats held behind a waiting header. Four change timing alone (1, 5, 27 and 93), one only
+clock power (6), and three cannot act in ``cdfa`` (90, 91 and 108). The record gives
+each survivor's effect and the argument.
 
 The unit testbenches now catch all but 90 and 91 (``make unit``, also run by ``make
 ci``). Each new check fails on a copy of the RTL with its mutant and passes on the
@@ -536,9 +566,34 @@ design with the default seed and seeds 1 to 3.
      - Cost engine, ``+refuse`` phase: the histogram takes the swept set's half rows and
        holds the last clear for six cycles; exactly one ``sweep_done``
 
-The top-level tests that would catch 17, 23, 100 and 102 were shown on scratch copies
-of the bench and the model (run record Review 2) but are not in the project yet, so
-the sign-off command's own draws still rest on the eleven runs as they stand.
+The four that act at the ports are now also caught by the top-level bench, each by a
+rule of the specification or the interface document (run record Mutants 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Check and rule
+   * - 17
+     - ``framing``
+     - ``tok_tready`` stops with eleven beats taken from the waiting header of frame 3
+       (Intake and histogram, Frame boundaries). The mutant stops at ten.
+   * - 23
+     - ``first_touch``
+     - Every byte, because a tile never sees a row adapted by another tile (Tiles,
+       lanes and refresh). The mutant codes tile 26 of lane 0 (group 18) from the rows
+       as tile 24 left them.
+   * - 100
+     - ``framing``
+     - The decision of frame 6, which the next header closes: token error set, refresh
+       clear, C3 no longer loaded (Intake and histogram, Frame boundaries). The mutant
+       saves C3.
+   * - 102
+     - ``refresh``
+     - Three ``LOAD`` writes back to back read 144 bursts and leave C0 to C2 loaded
+       (Requests that meet, a ``LOAD`` write while an earlier command is still held).
+       The mutant reads 96.
 
 Behaviour without effect at the ports
 -------------------------------------
