@@ -166,6 +166,13 @@ distributions (C1 to C3) and a mildly skewed default (C0), with zero counters.
        no longer loaded. Frame 1 has a header error. Frame 2 has 66,000 tokens in two
        tiles of 33,000 (33,000 beats on each stream), 65,890 of them on row 150 symbol 1,
        so that count saturates at 65,535.
+   * - ``drain_race``
+     - C0 to C2
+     - 1
+     - Lane 0 codes the update tile, 60 tokens on eight rows that are all dirty when it
+       ends, so that its drain writes the refresh target C2 behind the tile, with row 0,
+       which takes the last way, written last. Lane 1 codes a tile of eight tokens. C1
+       holds counter 7 in every row, the mask is 1 and refresh is allowed into C2.
    * - ``reset``
      - C0, C1, C3
      - 2
