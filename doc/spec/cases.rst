@@ -172,7 +172,8 @@ distributions (C1 to C3) and a mildly skewed default (C0), with zero counters.
      - Lane 0 codes the update tile, 60 tokens on eight rows that are all dirty when it
        ends, so that its drain writes the refresh target C2 behind the tile, with row 0,
        which takes the last way, written last. Lane 1 codes a tile of eight tokens. C1
-       holds counter 7 in every row, the mask is 1 and refresh is allowed into C2.
+       holds counter 7 in every row, the mask allows C1 besides C0, and refresh is allowed
+       into C2.
    * - ``reset``
      - C0, C1, C3
      - 2
