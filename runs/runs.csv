@@ -28,3 +28,4 @@ route-4-m6-over-macros-gr,-0.067,-1722.1,-0.017,6831,,
 release-1,0.030,0.0,0.006,1402,0,89063
 eco-1,0.000,0.0,0.007,,0,89072
 signoff-6,0.030,0.0,0.006,1402,0,89072
+release-2,0.030,0.0,0.006,1402,0,89072
