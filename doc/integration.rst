@@ -5,11 +5,13 @@ Narcissus-CDFA is delivered as one hardened block, ``cdfa``, for each of the
 transcoder's eight encoder pipelines. It uses metal up to M7 only, takes its supplies
 at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for scan. The
 ports and registers are specified in the interface document, and the floorplan,
-clocking and resets in the specification. The figures here come from the layout of
-l5 of run record Route 4 and from sign-off 5, the whole run of the sign-off command on
-it, which ended in ``SIGNOFF PASS`` (run record Sign-off 5). Release 1.0 is that layout:
-its release run, from a clean checkout of commit ``1bbbf31``, ended in ``SIGNOFF PASS``
-under the release bars with the same figures (run record Release 1).
+clocking and resets in the specification. The figures here come from layout l5e, which
+is layout l5 of run record Route 4 with the ECO stage that buffers the output ports
+(run record Views model), and from sign-off 6, the whole run of the sign-off command on
+it, which ended in ``SIGNOFF PASS`` (run record Sign-off 6). Release 1.1 is that layout:
+its release run, from a clean checkout of commit ``164ef61``, ended in ``SIGNOFF PASS``
+under the release bars with the same figures (run record Release 2). Release 1.0 was
+made on l5, whose timing, drop and power figures l5e repeats.
 
 Outline and keep-out
 --------------------
@@ -161,7 +163,7 @@ of ``signoff/cdfa.toml`` and its limits.
      - held at 1
 
 Margins at the ports of the closing layout (worst of every port, positive is met). The
-output figures are sign-off 5's. The input figures come from the port timing of the
+output figures are sign-off 6's. The input figures come from the port timing of the
 block under the mode's SDC with extracted parasitics that ``make views`` runs on the
 same database, because sign-off reports the input paths only where they are the worst of
 the block.
@@ -176,8 +178,8 @@ the block.
      - Worst path
    * - Input setup
      - +36.1 ps
-     - +131.1 ps
-     - +182.4 ps
+     - +135.6 ps
+     - +188.2 ps
      - ``axi_wready`` into the AXI write skid buffer
    * - Output setup
      - +132.0 ps
@@ -185,18 +187,21 @@ the block.
      - +244.1 ps
      - ``scan_out[14]`` at SS, ``scan_out[11]`` at TT and FF
    * - Input hold
-     - +34.7 ps
-     - +16.8 ps
-     - +6.4 ps
-     - a scan input
+     - +36.5 ps
+     - +22.6 ps
+     - +13.3 ps
+     - ``apb_pwdata[23]`` at SS and TT, ``apb_psel`` at FF
    * - Output hold
      - +85.1 ps
      - +56.3 ps
      - +39.6 ps
      - ``apb_pslverr``
 
-Every input port therefore has at least 6.4 ps of hold margin beyond the 10 ps
-uncertainty at the fast corner, and the block's own worst hold is +6.5 ps (sign-off 5).
+Every input port therefore has at least 13.3 ps of hold margin beyond the 10 ps
+uncertainty at the fast corner (the scan inputs at least 15.7 ps), and the block's own
+worst hold is +6.5 ps (sign-off 6). The input rows are read from the port tables that
+``make views`` wrote in sign-off 6. An earlier version of this table gave input figures
+that the same tables on layout l5 do not contain, and was corrected.
 A flat timing of the chip can read hold inside a block a few picoseconds worse than the
 block alone, so the chip should keep its own margin at these ports.
 
@@ -243,7 +248,7 @@ lattice offset by half a pitch. Their coordinates are in ``signoff/cdfa.power.to
 each on an M7 strap of its net. The grid uses M1 to M7 only, and its straps take 13.3%
 of the M6 tracks and 15.1% of the M7 tracks.
 
-The block draws 349.8 mW on the bench's workload at the typical corner (sign-off 5),
+The block draws 349.8 mW on the bench's workload at the typical corner (sign-off 6),
 about 499 mA a rail at 0.7 V. This is an estimate, because 310.3 mW of it is the
 macros' power as the specification sets it. Its static drop is 2.62% on VDD and 2.56%
 on VSS (estimates), which leaves the chip 2.7 mV and 3.1 mV of the 3% a rail for its
@@ -393,7 +398,7 @@ Open and estimated items
   marker of the 14 rules that stock blocks also break. The kit has no antenna rules,
   so antennas are not checked. LVS traced the GDS's metal and vias to the cells' pins
   without device extraction, and takes the macros as their LEF pins.
-- The RTL equivalence check of sign-off 5 rests 208 of 79,890 compare points on random
+- The RTL equivalence check of sign-off 6 rests 208 of 79,890 compare points on random
   cycles instead of a proof.
 - The synthesized block has 111,656 cells at S = 8, well above the requirements'
   estimate (specification, Planned size).

@@ -7,8 +7,9 @@ over every macro, and a mesh of M6 and M7 straps spreads the current from the M7
 points. The grid is built by ``flow/grid.tcl`` with the strap sizes that
 ``scripts/floorplan.py`` plans. The figures below are counted in the routed database
 of route 3 (``build/cdfa/final/cdfa.def`` of that build), whose grid the closing layout
-l5 repeats from the same floorplan, and the drop and power come from sign-off 5, the
-closing run on l5 (run record Sign-off 5).
+l5 repeats from the same floorplan, and the drop and power come from sign-off 6, the
+closing run on l5e, which is l5 with 83 port buffers added by ECO and gives the same
+drop and power as sign-off 5 on l5 (run record Sign-off 6).
 
 Grid by layer
 -------------
@@ -114,7 +115,7 @@ over the points.
 Static drop
 -----------
 
-Sign-off 5 ran the static drop on the routed grid at the typical corner (0.7 V), with
+Sign-off 6 ran the static drop on the routed grid at the typical corner (0.7 V), with
 the workload's power and ideal supplies at the feed points. Both figures are estimates,
 because most of the power is that of the macros, whose abstracts carry no power.
 
@@ -138,7 +139,7 @@ because most of the power is that of the macros, whose abstracts carry no power.
      - 0.44%, 3.1 mV
 
 The drop rests on 349.8 mW, the power of the bench's workload at the typical corner
-(estimate, sign-off 5). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
+(estimate, sign-off 6). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
 per macro that the specification sets as an estimate added to about 2.97 mW of clock
 and leakage power in the macro's typical-only Liberty view. Counting both is
 pessimistic and was kept on purpose (design review, finding 14). The remaining 39.0 mW
