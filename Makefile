@@ -46,7 +46,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/floorplan/plan.tcl: $(BUILD)/synth/$(TOP).v scripts/floorplan.py
 	python3 scripts/floorplan.py --netlist $< --lib-dir $(LIB_DIR) --out $(dir $@) $(PLAN_ARGS) > $(LOGS)/plan.log
 
-$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/plan.tcl $(TECH_LEF) flow/floorplan.tcl flow/setup.tcl flow/rc.tcl
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/plan.tcl $(TECH_LEF) flow/floorplan.tcl flow/setup.tcl tools/layout_hooks.tcl flow/rc.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
 
 # power grid

@@ -222,7 +222,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 foreach nets [list $leaf_nets $spine_nets $trunk_nets] {
     estimate_parasitics -placement
     clock_tree_synthesis -clk_nets $nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-        -max_sink_slew 75 -max_slew 60 -max_skew 30 -apply_ndr none
+        {*}$cts_args -apply_ndr none
 }
 
 # Early taps get up to four BUFx4 stages at their input. The count is chosen against

@@ -80,7 +80,7 @@ write_db $build/eco/cdfa.odb
 write_def $build/eco/cdfa.def
 
 # extraction drops the router's patches, so it comes after the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 set report $build/reports/eco.rpt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report

@@ -56,22 +56,22 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 write_db $build/route/cdfa_global.odb
 
-# detailed route; a limit in seconds stops a run that does not converge
-set time_limit [expr {[info exists env(CDFA_ROUTE_SECONDS)] ? $env(CDFA_ROUTE_SECONDS) : 0}]
+# detailed route; the hook file may add a limit in seconds (CDFA_ROUTE_SECONDS) that stops a run that does not
+# converge
 set route_args [list -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
-if {$time_limit > 0} { lappend route_args -droute_time_limit $time_limit }
+if {[llength [info procs route_limit_args]]} { lappend route_args {*}[route_limit_args] }
 detailed_route {*}$route_args
 
-# repair on extracted wires; each round routes and extracts again, and a round that loses is undone
-repair_routed_timing -rounds 3 -hold_margin 3 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args $route_args
+# repair on extracted wires, where the hook file gives the step: each round routes and extracts again, and a round
+# that loses is undone
+if {[llength [info procs repair_after_route]]} { repair_after_route $route_args }
 check_placement
 
 write_db $build/route/cdfa.odb
 write_def $build/route/cdfa.def
 
 # extraction drops the router's patches, so it comes after the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 set report $build/reports/route.rpt
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report

@@ -5,7 +5,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 MODEL_SDC := $(BUILD)/views_model/$(TOP)_func.sdc
-VIEW_INPUTS := $(BUILD)/final/$(TOP).odb flow/views.tcl flow/corner.tcl flow/setup.tcl $(MODEL_SDC)
+VIEW_INPUTS := $(BUILD)/final/$(TOP).odb flow/views.tcl flow/corner.tcl flow/setup.tcl tools/layout_hooks.tcl $(MODEL_SDC)
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP).lef $(VIEW_SPEF) \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
@@ -52,7 +52,7 @@ $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_fast.spef &: $(VIEW_INPUTS)
 # Each mode's SDC as sign-off reads it, written out with the port delays resolved at one corner, and the block's
 # own port timing under it. The cases are named MODE_CORNER.
 $(VIEWS)/$(TOP)_%.sdc $(VIEW_CHECKS)/own_%.ports: $(BUILD)/final/$(TOP).odb flow/handoff_sdc.tcl flow/corner.tcl \
-                                                  flow/setup.tcl scripts/port_slack.tcl $(SDC_FILES)
+                                                  flow/setup.tcl tools/layout_hooks.tcl scripts/port_slack.tcl $(SDC_FILES)
 	mkdir -p $(LOGS)
 	$(VIEW_ENV) CDFA_MODE=$(firstword $(subst _, ,$*)) CDFA_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(LAYOUT) flow/handoff_sdc.tcl > $(LOGS)/handoff_$*.log 2>&1
