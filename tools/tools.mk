@@ -5,7 +5,7 @@ THREADS ?= 6
 SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # layout: one Tcl stage of flow/
-LAYOUT = laypnr -threads $(THREADS) -exit
+LAYOUT = CDFA_LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -exit
 
 # simulation: four-state, from a file list
 SIM = poppy sim
