@@ -12,21 +12,19 @@ Global route
 ------------
 
 The global router was given a capacity adjustment of 0.25 on every layer. It ended with
-edges over that adjusted capacity but none over the real track count:
-
-.. code-block:: text
-
-   GRT-9010 2234 gcell edges exceed the adjusted capacity by 2293 tracks; all have free tracks.
-   GRT-9011 Tightest area (94.6, 251.9) (96.9, 254.2) um: 113% of what detailed routing can fill; 1.1% of the die is above 100%.
+edges over that adjusted capacity but none over the real track count.
+2,234 gcell edges exceeded the adjusted capacity by 2,293 tracks, each with free tracks
+left, and the tightest area, (94.6, 251.9) to (96.9, 254.2) um, stood at 113% of what
+detailed routing can fill, with 1.1% of the die above 100% (the router's lines are kept in
+the Tools folder's log excerpts, Route 1).
 
 The tightest area is the H1 channel at the third tier, where the histogram's count
 registers sit between two macro columns. Timing on global routes was far behind the
 placement estimate, and repair on the global routes took the worst setup slack from
--200.5 to -190.2 ps and the worst hold slack from -29.0 to +3.2 ps:
-
-.. code-block:: text
-
-   LPN-0116 The worst path runs from u_histogram.fill_entry[0] to u_histogram.entry_count[1937]/D, with slack -132.506.
+-200.5 to -190.2 ps and the worst hold slack from -29.0 to +3.2 ps. The stage's log also
+named a worst path from ``u_histogram.fill_entry[0]`` to
+``u_histogram.entry_count[1937]/D`` at -132.5 ps; this record does not say on which
+parasitics that line was taken, and it differs from the -190.2 ps above.
 
 Detailed route
 --------------

@@ -62,11 +62,10 @@ after global placement, because the taps and end caps stand under them and detai
 would fail on them. With the cap, the lane caches and most of the channel logic move to the
 south band (lane 0's cache from 44% to 86% of its registers below the tiers), where six layers
 carry the east-west wires. The first global route fell from 1,144 to 119 tracks, and the
-reroute after repair from 1,100 to 56::
-
-    [INFO GRT-9038] Overflow: 119 tracks on 118 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9010] 56 gcell edges exceed the adjusted capacity by 56 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (345.4, 75.2) (347.7, 77.5) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
+reroute after repair from 1,100 to 56, on 56 gcell edges that all kept free tracks. The
+tightest area, (345.4, 75.2) to (347.7, 77.5) um, stood at 105% of what detailed routing can
+fill, with 0.1% of the die above 100% (the router's lines are kept in the Tools folder's log
+excerpts, Route 4).
 
 What remains is spread over M2 to M7: vertical edges in the C2, C3 and L0 channels near the
 tier 1 to tier 2 boundary (the stores' read data, which now run down the channel to read
