@@ -56,14 +56,12 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 write_db $build/route/cdfa_global.odb
 
-# detailed route; the hook file may add a limit in seconds (CDFA_ROUTE_SECONDS) that stops a run that does not
-# converge
+# detailed route, with the hook file's time limit if CDFA_ROUTE_SECONDS is set
 set route_args [list -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 if {[llength [info procs route_limit_args]]} { lappend route_args {*}[route_limit_args] }
 detailed_route {*}$route_args
 
-# repair on extracted wires, where the hook file gives the step: each round routes and extracts again, and a round
-# that loses is undone
+# repair on extracted wires, a step of the hook file
 if {[llength [info procs repair_after_route]]} { repair_after_route $route_args }
 check_placement
 

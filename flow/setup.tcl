@@ -18,8 +18,7 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* ICGx*DC*}
 
-# Options and steps that the layout tool in use has on top of OpenROAD's commands come from the hook file that
-# the make include names (see the README's Tools section). Without it the stages run OpenROAD's commands alone.
+# the layout tool's own options and steps, from the hook file that the make include names
 set cts_args {}
 set extract_args {}
 if {[info exists env(CDFA_LAYOUT_HOOKS)]} { source $env(CDFA_LAYOUT_HOOKS) }
