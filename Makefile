@@ -80,11 +80,12 @@ test: $(BUILD)/place/$(TOP).odb
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/cdfa.toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early
 
-# landing checks: the model, sign-off's function checks, the flow through routing with
-# its own checks and the early run, and equivalence of the last netlist with the RTL
+# landing checks: the model, the unit benches, the top-level runs in the four-state simulator, sign-off's
+# function checks, the flow through routing with its own checks and the early run, and equivalence of the last
+# netlist with the RTL
 ci:
 	python3 model/test_model.py
-	$(MAKE) unit
+	$(MAKE) unit bench-four-state
 	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place check test early
 	$(MAKE) final
@@ -101,7 +102,8 @@ signoff: tech
 	$(MAKE) final gds power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
 	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS)
-	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck equiv-final scan_sim
+	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck bench-four-state equiv-final \
+	    scan_sim
 
 # a release: the same whole run under the release bars, where no item may stand open
 .PHONY: release
@@ -129,6 +131,15 @@ $(BENCH_DIR)/cdfa_tb: $(BENCH_FILES)
 .PHONY: bench
 bench: $(BENCH_DIR)/cdfa_tb
 	python3 scripts/run_bench.py $<
+
+# the same runs in the four-state simulator, from the bench's file list
+BENCH4_DIR := build/bench-four-state
+
+.PHONY: bench-four-state
+bench-four-state: $(BENCH_FILES)
+	mkdir -p $(BENCH4_DIR)
+	printf '%s\n' -Irtl -Itb $(filter-out $(BENCH_CELLS),$(BENCH_FILES)) > $(BENCH4_DIR)/files.f
+	python3 scripts/run_bench.py --timeout 1200 -- $(BENCH4_COMMAND)
 
 # unit testbenches in Verilator, each with its own build folder under build/unit
 include tb/unit/lane.mk tb/unit/histogram.mk tb/unit/context_store.mk tb/unit/cost_engine.mk tb/unit/apb_regs.mk

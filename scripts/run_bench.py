@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs every bench run of design.json on a built Verilator binary and sums up."""
+"""Runs every bench run of design.json with a built binary, or a simulator's command line, and sums up."""
 import argparse
 import json
 import subprocess
@@ -7,7 +7,7 @@ import sys
 import time
 
 parser = argparse.ArgumentParser()
-parser.add_argument("binary")
+parser.add_argument("command", nargs="+")
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--timeout", type=float, default=120.0)
 args = parser.parse_args()
@@ -17,7 +17,7 @@ period = design["clocks"][0]["period_ns"]
 passed = 0
 failed = 0
 for plusargs in design["bench"]["plusargs"]:
-    command = [args.binary] + plusargs.split() + [f"+period_ns={period}"]
+    command = args.command + plusargs.split() + [f"+period_ns={period}"]
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
