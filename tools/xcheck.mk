@@ -12,3 +12,7 @@ $(XCHECK_CELLS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 
 # $(call xcheck_run,FILE_LIST,LOG)
 xcheck_run = $(SIM) -f $(1) -v $(XCHECK_CELLS) -nospecify --top $(XCHECK_TOP) --seed $(XCHECK_SEED) > $(2) 2>&1
+
+# the top-level bench's runs, each given as +test=NAME +period_ns=P behind this command
+BENCH4_COMMAND = $(SIM) -f $(BENCH4_DIR)/files.f -v $(BENCH_CELLS) -nospecify --top cdfa_tb --timescale 1ns/1ps \
+                 --threads 2 --seed 1
