@@ -29,3 +29,8 @@ release-1,0.030,0.0,0.006,1402,0,89063
 eco-1,0.000,0.0,0.007,,0,89072
 signoff-6,0.030,0.0,0.006,1402,0,89072
 release-2,0.030,0.0,0.006,1402,0,89072
+route-5-routability-gr,-0.051,-1697.0,-0.013,1215,,
+route-5-routability,0.000,0.0,0.003,1095,0,88764
+route-5-vertical-m5m7-gr,-0.113,-5829.0,-0.015,716,,
+route-5-vertical-m3m5m7-gr,-0.094,-11804.5,-0.014,620,,
+route-5-both-gr,-0.049,-5284.4,-0.016,417,,
