@@ -1,8 +1,8 @@
 Route 5
 =======
 
-Two more attempts at the global-route overflow of layout l5e, judged at global route on
-the same netlist, floorplan and grid as sign-off 6, at four threads.
+Three more attempts at the global-route overflow of layout l5e, judged at placement or
+global route on the same netlist, floorplan and grid as sign-off 6, at four threads.
 
 Where the overflow sits
 -----------------------
@@ -92,17 +92,85 @@ detailed routing, and the router's own estimate of what detailed routing can fil
 from 1.3% to 7.3% of the die over 100%, so it hides part of the overflow rather than
 removing it.
 
+Whose wires they are
+--------------------
+
+The nets over one overflowed gcell edge of the first route (x 230.28 to 230.85 um, y 143.64
+um, 0.4 um inside the C2 column's pin edge) were listed with their pins and guides. All
+eight cross the back-to-back macros of the C1 and C2 columns on M6, between logic in the
+C1 channel and logic in the C2 channel. They include ``u_store_c3.rsp_data`` registers
+placed in both channels, ``u_store_c2.rsp_data`` registers in the C1 channel and a gate in
+the C1 channel that drives ``wd_in`` of a C2 macro. Counted over the tree database, the
+stores' registers often stand outside their own channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Registers
+     - In its own channel
+     - In another channel
+     - In the south band
+   * - C0
+     - 383
+     - 114
+     - 117 (C1)
+     - 152
+   * - C1
+     - 383
+     - 298
+     - 4
+     - 81
+   * - C2
+     - 383
+     - 265
+     - 58 (C1)
+     - 60
+   * - C3
+     - 383
+     - 1
+     - 168 (C2, C1)
+     - 214
+   * - H1
+     - 266
+     - 163
+     - 103 (H0, C0)
+     - 0
+   * - L1
+     - 235
+     - 175
+     - 60 (L0)
+     - 0
+
+The four candidate stores answer the context store with 256 bits each, and the cost
+engine with 128 bits each. The context store's cells lie between x 190 and 295 um (median
+237 um, in the C2 channel), so the placer draws the candidate stores' response registers
+toward it, and their read data crosses the macro columns on M6, the only horizontal
+layer over the macros.
+
+Run 8 held each store's named registers to the columns of its own channel, from
+the south band to the top tier, by a region per store before global placement.
+The placer and the detailed placer keep every other cell out of a region, so the eight
+regions took the south band's columns under the channels from the rest of the logic.
+Placement ended at -1,930.5 ps (TNS -3,347,450 ps), on a path from lane 1's cache to a
+write-data pin of L1 through buffers with 70 fF loads, and the scan stage's legalisation
+then failed (``DPL-0036``, 60,334 sites short). The run was stopped there. A region
+limited to the channels would also keep out the stores' own gates, which flat synthesis
+leaves without their module's names.
+
 Outcome
 -------
 
-Neither change reaches zero, and none was kept. Layout l5e, signed off in sign-off 6
-and released in release 1.1, stays as it is, with 1,402 tracks after repair. What is
-left lies at the macros' pin edges, which are fixed by the macro's abstract. Neither
-channels wider than the floorplan's 19.1 um nor a macro with pins on two edges was tried.
+No change reached zero, and none was kept. Layout l5e, signed off in sign-off 6 and
+released in release 1.1, stays as it is, with 1,402 tracks after repair. The overflow
+lies where the candidate stores' responses cross the macro columns toward the context
+store and meet the macros' pin edges. A floorplan that places the context store and the
+cost engine in the south band below the candidate channels, channels wider than the
+floorplan's 19.1 um, and a macro with pins on two edges were not tried.
 
 Not run
 -------
 
 Runs 7a, 7b and their combination with 6b stopped after the first global route. Their
-repair, detailed routing and timing on extracted wires were not run. The views and the
-sign-off command were not run on 6b.
+repair, detailed routing and timing on extracted wires were not run. Run 8 stopped in
+the scan stage. The views and the sign-off command were not run on 6b.
