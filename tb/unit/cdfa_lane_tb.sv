@@ -466,6 +466,77 @@ module cdfa_lane_tb;
     end
   end
 
+  // A chosen row that every allocation condition allows must get its way in that cycle, and
+  // only a write of the same row in the eviction stage or the write-back queue may hold it.
+  // One read a cycle late changes no rate or result, so the rule is judged on the cache's
+  // own state.
+  int allocate_judged = 0;
+  int allocate_judged_evict = 0;
+  int allocate_judged_wbq = 0;
+  int allocate_faults = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_cache.pick_valid) begin
+      logic to_l;
+      int   l_reads;
+      int   cs_queued;
+      int   cs_reads;
+      logic port_room;
+      logic dirty_allowed;
+      logic [7:0] free;
+      logic [7:0] unneeded;
+      logic victim_exists;
+      logic evict_same;
+      logic wbq_same;
+      logic wbq_granted;
+      logic may_allocate;
+
+      // An L read is counted until its data return, the stricter reading of the limit, so a
+      // cycle that only the looser reading allows is not judged.
+      to_l = dut.u_cache.pick_known & ~dut.u_cache.update;
+      l_reads = int'(dut.u_cache.lq_count) + int'(dut.u_cache.lpipe_valid[0]) + int'(dut.u_cache.lpipe_valid[1]);
+      cs_queued = int'(dut.u_cache.csq_count);
+      cs_reads = cs_queued + int'(dut.u_cache.csp_count);
+      port_room = to_l ? (l_reads < 2) : (cs_queued < 2 && cs_reads < 4);
+
+      // any victim of the order, clean while a write or a drain is left
+      dirty_allowed = ~dut.u_cache.evict_valid & ~dut.u_cache.wbq_valid & ~dut.u_cache.drain;
+      free = ~dut.u_cache.way_valid & ~dut.u_cache.way_pending & ~dut.u_cache.way_drain;
+      unneeded = dut.u_cache.way_valid & ~dut.u_cache.needed_ahead & (~dut.u_cache.way_dirty | {8{dirty_allowed}});
+      victim_exists = (free != '0) || (unneeded != '0);
+
+      // writes of the chosen row still to be granted
+      evict_same = dut.u_cache.evict_valid && dut.u_cache.evict_row == dut.u_cache.pick_row;
+      wbq_same = dut.u_cache.wbq_valid && dut.u_cache.wbq_row == dut.u_cache.pick_row;
+      wbq_granted = (l_wr_valid && l_wr_grant) || (cs_req_valid && cs_req_grant && cs_req_write);
+
+      may_allocate = dut.u_cache.tile_open & ~dut.u_cache.issue_end & port_room & victim_exists;
+
+      if (may_allocate && !evict_same && !wbq_same) begin
+        allocate_judged++;
+        if (dut.u_cache.evict_valid) allocate_judged_evict++;
+        if (dut.u_cache.wbq_valid) allocate_judged_wbq++;
+        if (!dut.u_cache.allocate) begin
+          if (allocate_faults < 4) begin
+            $error("row %0d allowed but not allocated (eviction stage %0d row %0d, write-back queue %0d row %0d)",
+                   dut.u_cache.pick_row, dut.u_cache.evict_valid, dut.u_cache.evict_row, dut.u_cache.wbq_valid,
+                   dut.u_cache.wbq_row);
+          end
+          allocate_faults++;
+          errors++;
+        end
+      end
+
+      if (dut.u_cache.allocate && (evict_same || (wbq_same && !wbq_granted))) begin
+        if (allocate_faults < 4) begin
+          $error("row %0d allocated before its write was granted", dut.u_cache.pick_row);
+        end
+        allocate_faults++;
+        errors++;
+      end
+    end
+  end
+
   // cycle in which each tile's last token is taken
   longint end_taken [int];
 
@@ -912,6 +983,12 @@ module cdfa_lane_tb;
     end
 
     $display("victim order: %0d allocations checked, %0d out of order", victim_checks, victim_faults);
+    $display("allocation: %0d picks judged, %0d with another row in the eviction stage, %0d with another row queued, %0d faults",
+             allocate_judged, allocate_judged_evict, allocate_judged_wbq, allocate_faults);
+    if (allocate_judged_evict == 0) begin
+      $error("allocation: no pick judged with another row in the eviction stage");
+      errors++;
+    end
     $display("tiles %0d, bytes %0d, target writes %0d, errors %0d", tiles_checked, bytes_checked, target_writes, errors);
     if (errors == 0) begin
       $display("PASS");
