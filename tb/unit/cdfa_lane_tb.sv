@@ -85,6 +85,7 @@ module cdfa_lane_tb;
   logic l_ok = 1'b1;
   logic out_ok = 1'b1;
   longint cycle = 0;
+  int errors = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -548,7 +549,6 @@ module cdfa_lane_tb;
 
   // byte checker
   byte_list_t got;
-  int errors = 0;
   int tiles_checked = 0;
   longint bytes_checked = 0;
 
