@@ -453,7 +453,7 @@ control mutants. None has a test in ``cdfa_tb`` that catches it, for the reasons
    * - 109
      - ``evict_row == pick_row`` held at 1 in the lane cache's ``blocked``
      - In lane 0 only, with no change of result
-     - None
+     - The allocation check of the lane unit testbench
    * - 11
      - ``op_valid`` held at 1 in the coder's ``op_valid & op_flush``
      - Never
@@ -506,19 +506,68 @@ compared only for the mutant on lane 0 before the drain change. It was the same 
 workload run. In the stall run two replay beats were taken nine cycles earlier, one
 byte beat a cycle later, and ``rpl_tready`` was low for one more cycle near the end,
 which left the run's length and rate as they were. The specification gives rates, not
-cycle timing, so no check of the bench can fail on that. Because lane 0 reaches the
-state, no assertion can show it unreachable, and the mutant stays a survivor.
+cycle timing, so no check of the bench can fail on that. The lane unit testbench now
+catches the mutant, as described below. The sign-off command still lists it as a
+survivor, because its count uses only the top-level runs, and lane 1, where the command
+places the mutant, never reaches the state in those runs.
 
-The lane's unit testbench reaches the state too. With the mutant in a scratch copy of
-the RTL of commit ``e72c80f`` (default seed), the update-drain phase took the next tile
-in 61 cycles against 60 in rounds 6 and 7, where the design took 60 (and 61 in round 8,
-where the mutant took 60), inside the phase's allowance of two cycles; the reset-in-drain
-rounds started about 166 cycles later; and the figures moved to 0.8725 for sixteen rows
-(design 0.8693) and 0.9697 for first touches (design 0.9774). Every check of the bench
-passed with the mutant. A floor on the first-touch figure would not judge the mutant,
-because the design itself reads 0.9697 there with seed 1 (run record Lane drain), and a
-cycle-exact limit on the drain phase fails the design in round 8. So no better test was
-found: the change is one cycle of one read, inside the spread that the seeds give.
+The lane's unit testbench reaches the state too, but its rates and results do not show
+the mutant. On the RTL of commit ``e72c80f`` the mutant moved the update-drain phase by
+one cycle in three rounds, inside the phase's allowance of two cycles, and the figures
+for sixteen rows and first touches by less than the seeds move them, and every check
+passed. The bench therefore judges the allocation rule of the prefetch directly on the
+cache's state (Range-coder lane, Row cache). In every cycle with a registered pick, the
+way must be allocated when all of the following hold and neither the eviction stage nor
+the write-back queue holds the picked row:
+
+- A tile is open, and the cycle is not that of the tile's last symbol.
+- The read's port has room. A row written in an ordinary tile is read from L, with at
+  most two L reads outstanding, each counted from its request until its data return.
+  Every other row is read through the context store, with at most two reads queued and
+  four outstanding.
+- A victim of the victim order exists. That is a way that is neither valid, pending nor
+  draining, or a valid way that no entry ahead of the pick needs. The valid way must be
+  clean while the eviction stage or the write-back queue holds a write or a drain way is
+  left.
+
+An allocation while the eviction stage holds the picked row, or while the write-back
+queue holds it and its write is not granted in that cycle, is also an error. The run
+prints the picks judged and how many of them had another row in the eviction stage, and
+fails when that count is zero. The check reads the cache's own outstanding-read counts
+and its mask of ways needed ahead of the pick, so a fault in those is not judged by it.
+
+The check was run on the design and on a scratch copy of the lane cache with the compare
+held at 1, built as ``make unit-lane`` builds the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator and seed
+     - Design: picks judged beside another row's eviction
+     - Design
+     - Mutant: picks held against the rule
+     - Mutant
+   * - Verilator, default seed
+     - 13
+     - PASS
+     - 15
+     - FAIL
+   * - Verilator, seeds 1, 2 and 3
+     - 13, 17 and 15
+     - PASS
+     - 9, 14 and 17
+     - FAIL
+   * - Four-state simulator, seeds 1, 2 and 3
+     - 12, 14 and 17
+     - PASS
+     - 11, 13 and 14
+     - FAIL
+
+With the default seed the judged picks fall in the phases on all banks (2), the update
+tile (4), one bank (4) and sixteen rows (3). Seeds 4 to 6 judged 23, 14 and 9 in
+Verilator, and the design passed. The same check also fails copies in which the
+write-back queue's row compare is held at 1 (two picks held) or the eviction stage never
+blocks a pick (one allocation before the write of its row).
 
 Another draw of mutants
 -----------------------
