@@ -460,6 +460,15 @@ def framing():
                         mask=7, refresh_allowed=True, target=3, update_tile=8, tlast=False))
     frames.append(frame([(10, 0, coefficient_tile(rng, 60, 3, pool)),
                          (11, 1, coefficient_tile(rng, 60, 3, pool))], mask=7))
+
+    # frames that fill the eleven beats behind the header of frame 8 with every kind of
+    # beat: short frames, a half beat with tlast, an empty frame and its header
+    frames.append(frame([(12, 0, coefficient_tile(rng, 3, 2, pool))], mask=3))
+    frames.append(frame([], mask=7))
+    frames.append(frame([(13, 0, coefficient_tile(rng, 2, 1, pool)),
+                         (14, 1, coefficient_tile(rng, 3, 1, pool))], mask=7))
+    frames.append(frame([(15, 0, coefficient_tile(rng, 40, 2, pool)),
+                         (16, 1, coefficient_tile(rng, 38, 2, pool))], mask=5))
     return memory, [0, 1, 2, 3], frames
 
 
@@ -614,6 +623,11 @@ def check_framing(result, case):
     assert closed.closed_by_header and closed.token_error and not closed.errors
     assert closed.refresh_allowed and not closed.refresh and not result.loaded[3]
     assert frames[7].totals[3] < min(frames[7].totals[:3]) and frames[7].primary != 3
+    headers = [index for index, beat in enumerate(case.tokens) if beat.user]
+    behind = case.tokens[headers[8]:headers[8] + 11]
+    assert [beat.user for beat in behind] == [1, 0, 0, 1, 1, 0, 0, 0, 1, 0, 0]
+    assert behind[2].last and behind[2].keep == 0x0F and behind[3].last and behind[7].last
+    assert frames[9].tokens == 0 and frames[11].tokens > 60
 
 
 def check_first_touch(result, case):
