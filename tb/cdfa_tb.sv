@@ -19,6 +19,7 @@ module cdfa_tb;
   localparam logic [31:0] ID_VALUE = 32'h4344_4641;
   localparam real STALL_LANE_FLOOR = 0.6649;
   localparam int INTAKE_BEATS = 11;
+  localparam int STOP_CYCLES = 1000;
 
   // clocks and resets
   real period_ns = 0.952;
@@ -240,6 +241,7 @@ module cdfa_tb;
   logic [167:0] frame_list [0:1023];
   logic [255:0] memory_expected [0:3071];
   logic [63:0]  headers [0:1023];
+  int header_beat [0:1023];
   int apb_count;
   int load_count;
   int frame_count;
@@ -269,9 +271,11 @@ module cdfa_tb;
   longint irq_rise_cycles [$];
   logic irq_previous = 1'b0;
 
-  // intake capacity behind a waiting header
-  bit intake_hold_test = 1'b0;
-  int intake_hold_frame = 3;
+  // intake capacity behind a waiting header: the replay of each listed frame is held
+  // until the header three frames on has stopped the token stream
+  int intake_hold_frames [$];
+  int intake_low_cycles = 0;
+  int intake_stop_frames [$];
 
   // LOAD writes back to back
   bit queued_loads = 1'b0;
@@ -329,6 +333,7 @@ module cdfa_tb;
       apb_writes[i] = '0;
       frame_list[i] = '0;
       headers[i] = '0;
+      header_beat[i] = -1;
     end
     for (int i = 0; i < 64; i++)
       load_list[i] = '0;
@@ -356,6 +361,7 @@ module cdfa_tb;
       beat = u_tokens.beats[i];
       if (beat[73] && frame < 1024) begin
         headers[frame] = beat[63:0];
+        header_beat[frame] = i;
         frame++;
       end
     end
@@ -664,8 +670,8 @@ module cdfa_tb;
     target_load_done = 1'b1;
   endtask
 
-  // With the replay of frame 0 held back, the sweep of frame 1 cannot start, so H1 stays
-  // full and the header of the given odd frame waits for it with the path full behind it.
+  // With the replay of frame F - 3 held back, the sweep of frame F - 2 cannot start, so
+  // its set stays full and the header of frame F waits for it with the path full behind it.
   task automatic check_intake_capacity(input int frame);
     int header_position;
     int headers_seen;
@@ -689,7 +695,7 @@ module cdfa_tb;
     // tok_tready for 1,000 cycles is judged as the stop.
     start_cycle = clk_cycle;
     low_cycles = 0;
-    while (low_cycles < 1000 && clk_cycle < start_cycle + 50000 && !checker_abort) begin
+    while (low_cycles < STOP_CYCLES && clk_cycle < start_cycle + 50000 && !checker_abort) begin
       @(posedge clk);
       if (u_tokens.position > header_position && !tok_tready)
         low_cycles++;
@@ -697,7 +703,7 @@ module cdfa_tb;
         low_cycles = 0;
     end
     taken = u_tokens.position - header_position;
-    if (low_cycles < 1000)
+    if (low_cycles < STOP_CYCLES)
       report_frame($sformatf("token stream not stopped at the header of frame %0d, %0d beats taken from it",
                              frame, taken));
     else if (taken != INTAKE_BEATS)
@@ -706,6 +712,47 @@ module cdfa_tb;
     else
       $display("%t header of frame %0d waiting with %0d beats taken from it", $realtime, frame, taken);
   endtask
+
+  // A beat refused for 1,000 cycles means that a header waits, whatever the run, and
+  // that header must be the beat taken eleven beats back. The header of frame F waits
+  // only for the clear of its set by the sweep of frame F - 2, which ends before that
+  // sweep's decision, so once the bench has read that decision the header has been let
+  // through and cannot be the one that waits.
+  task automatic judge_intake_stop();
+    int position;
+    int frame;
+    string nearby;
+    position = u_tokens.position;
+    frame = -1;
+    for (int f = 0; f < frame_count; f++)
+      if (header_beat[f] == position - INTAKE_BEATS)
+        frame = f;
+    if (frame >= 0 && frames_checked >= frame - 1)
+      fail($sformatf("token stream stopped with %0d beats taken from the header of frame %0d, which the decision of frame %0d had let through",
+                     INTAKE_BEATS, frame, frame - 2));
+    else if (frame >= 0) begin
+      intake_stop_frames.push_back(frame);
+      $display("%t token stream stopped with %0d beats taken from the waiting header of frame %0d", $realtime,
+               INTAKE_BEATS, frame);
+    end else begin
+      nearby = "";
+      for (int f = 0; f < frame_count; f++)
+        if (header_beat[f] >= 0 && header_beat[f] < position && header_beat[f] + 2 * INTAKE_BEATS > position)
+          nearby = {nearby, $sformatf(" %0d (frame %0d)", position - header_beat[f], f)};
+      fail($sformatf("token stream stopped at beat %0d with no header %0d beats back, headers taken%s beats back",
+                     position, INTAKE_BEATS, nearby == "" ? " none" : nearby));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n || !tok_tvalid || tok_tready)
+      intake_low_cycles = 0;
+    else if (intake_low_cycles < STOP_CYCLES) begin
+      intake_low_cycles++;
+      if (intake_low_cycles == STOP_CYCLES)
+        judge_intake_stop();
+    end
+  end
 
   task automatic frame_checker();
     bit seen;
@@ -720,8 +767,9 @@ module cdfa_tb;
         break;
       check_frame(frame);
       frames_checked = frame + 1;
-      if (intake_hold_test && frame == 0)
-        check_intake_capacity(intake_hold_frame);
+      foreach (intake_hold_frames[i])
+        if (intake_hold_frames[i] == frame)
+          check_intake_capacity(frame + 3);
       if (u_replay.release_frames < frame + 1)
         u_replay.release_frames = frame + 1;
       if (target_load_test && !target_load_done && frame_list[frame][162] && frame_list[frame][164:163] != 0) begin
@@ -1246,7 +1294,7 @@ module cdfa_tb;
   task automatic run_framing();
     case_name = "framing";
     load_case(case_name);
-    intake_hold_test = 1'b1;
+    intake_hold_frames = '{0, 5};
     u_replay.valid_percent = 85;
     run_case(1'b0);
   endtask
@@ -1314,6 +1362,7 @@ module cdfa_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("%t %0d stops of the token stream judged", $realtime, intake_stop_frames.size());
     errors += u_apb.errors + u_memory.errors + u_bytes.errors + u_reset_checker.errors;
     $display("%t %0d cycles, %0d errors", $realtime, clk_cycle, errors);
     $display("FIGURE cycles %0d", clk_cycle);
