@@ -266,6 +266,7 @@ module cdfa_tb;
   bit target_load_test = 1'b0;
   bit sweep_load_done = 1'b0;
   bit target_load_done = 1'b0;
+  bit target_load_running = 1'b0;
   bit release_on_irq = 1'b0;
   int release_on_irq_frames = 0;
   longint irq_rise_cycles [$];
@@ -277,8 +278,14 @@ module cdfa_tb;
   int intake_low_cycles = 0;
   int intake_stop_frames [$];
 
-  // LOAD writes back to back
+  // replay offered this many frames ahead of the decisions read
+  int replay_ahead = 0;
+
+  // LOAD writes back to back, in the run's own order or else the case's
   bit queued_loads = 1'b0;
+  int queued_sets [$];
+  int reloaded_set = -1;
+  int encode_follow_set = -1;
 
   always #(period_ns / 2.0) clk = ~clk;
 
@@ -480,30 +487,97 @@ module cdfa_tb;
     end
   endtask
 
+  function automatic logic [31:0] set_base_value(input int set);
+    logic [31:0] value;
+    value = 32'h0;
+    for (int i = 0; i < apb_count; i++)
+      if (apb_writes[i][43:32] == REG_SET_BASE + 12'(4 * set))
+        value = apb_writes[i][31:0];
+    return {value[31:5], 5'd0};
+  endfunction
+
+  // Commands are taken in order, so the bursts since the mark must be 48 for each load in
+  // the order written, each load reading its set's rows 0 to 767 from its base.
+  task automatic check_load_bursts(input int order [$], input string label);
+    int wrong;
+    logic [31:0] expected;
+    wrong = 0;
+    if (u_memory.ar_since_mark != 48 * order.size()) begin
+      fail($sformatf("%0d LOADs %s read %0d bursts, expected %0d", order.size(), label, u_memory.ar_since_mark,
+                     48 * order.size()));
+      return;
+    end
+    foreach (order[i])
+      for (int burst = 0; burst < 48; burst++) begin
+        expected = set_base_value(order[i]) + 32'(512 * burst);
+        if (u_memory.ar_addresses[48 * i + burst] != expected) begin
+          if (wrong == 0)
+            fail($sformatf("burst %0d of LOAD %0d (set %0d) %s read 0x%08h, expected 0x%08h", burst, i, order[i],
+                           label, u_memory.ar_addresses[48 * i + burst], expected));
+          wrong++;
+        end
+      end
+    if (wrong == 0)
+      $display("%t %0d LOADs %s (sets%s) read %0d bursts in order", $realtime, order.size(), label,
+               set_names(order), u_memory.ar_since_mark);
+  endtask
+
+  function automatic string set_names(input int order [$]);
+    string text;
+    text = "";
+    foreach (order[i])
+      text = {text, $sformatf(" %0d", order[i])};
+    return text;
+  endfunction
+
   // every LOAD written at once, each write waiting while another load is held
   task automatic run_queued_loads();
     bit accepted;
     bit finished;
+    bit seen_loaded;
+    bit seen_cleared;
     logic [31:0] status;
     logic [3:0] sets;
+    int order [$];
+    if (queued_sets.size() > 0)
+      order = queued_sets;
+    else
+      for (int i = 0; i < load_count; i++)
+        order.push_back(int'(load_list[i][1:0]));
     sets = '0;
     u_memory.mark();
-    for (int i = 0; i < load_count; i++) begin
-      issue_load(int'(load_list[i][1:0]), accepted);
-      sets[load_list[i][1:0]] = 1'b1;
+    foreach (order[i]) begin
+      issue_load(order[i], accepted);
+      sets[order[i]] = 1'b1;
     end
+
+    // STATUS can show no load for a moment between two queued loads, so the queue counts
+    // as finished only once every burst has been asked for. A load of a set that is
+    // already loaded clears its bit when it starts.
     finished = 1'b0;
+    seen_loaded = 1'b0;
+    seen_cleared = 1'b0;
     for (int poll = 0; poll < 2000 && !finished; poll++) begin
       read_register(REG_STATUS, status);
-      finished = !status[4] && !status[5] && (status[3:0] & sets) == sets;
+      if (reloaded_set >= 0) begin
+        seen_loaded |= status[reloaded_set];
+        seen_cleared |= seen_loaded && !status[reloaded_set] && (status[4] || status[5]);
+      end
+      finished = u_memory.ar_since_mark >= 48 * order.size() && !status[4] && !status[5]
+        && (status[3:0] & sets) == sets;
     end
     while (!u_memory.idle())
       @(posedge clk);
-    if (!finished || u_memory.ar_since_mark != 48 * load_count)
-      fail($sformatf("%0d LOADs written back to back read %0d bursts, expected %0d (STATUS 0x%08h)", load_count,
-                     u_memory.ar_since_mark, 48 * load_count, status));
+    if (!finished || u_memory.ar_since_mark != 48 * order.size())
+      fail($sformatf("%0d LOADs written back to back read %0d bursts, expected %0d (STATUS 0x%08h)", order.size(),
+                     u_memory.ar_since_mark, 48 * order.size(), status));
     else
-      $display("%t %0d LOADs written back to back read %0d bursts", $realtime, load_count, u_memory.ar_since_mark);
+      check_load_bursts(order, "written back to back");
+    if (reloaded_set >= 0 && !seen_cleared)
+      fail($sformatf("STATUS never showed set %0d not loaded while its second load ran", reloaded_set));
+    else if (reloaded_set >= 0)
+      $display("%t STATUS showed set %0d loaded, then not loaded while its second load ran", $realtime,
+               reloaded_set);
   endtask
 
   // loads set 3 with every beat answered SLVERR; it must stay not loaded
@@ -648,15 +722,33 @@ module cdfa_tb;
     sweep_load_done = 1'b1;
   endtask
 
-  // a LOAD of the refresh target while its frame encodes must wait until the save ends
+  // A LOAD of the refresh target while its frame encodes must wait until the save ends. A
+  // second LOAD written behind it must wait until that load has started.
   task automatic load_during_encode(input int frame);
     int target;
     int saves_before;
+    int responses_before;
+    int responses;
     bit accepted;
+    int order [$];
+    target_load_running = 1'b1;
     target = int'(frame_list[frame][164:163]);
     saves_before = u_memory.aw_count;
+    responses_before = u_memory.b_count;
     u_memory.mark();
     issue_load(target, accepted);
+    order.push_back(target);
+    if (encode_follow_set >= 0) begin
+      issue_load(encode_follow_set, accepted);
+      order.push_back(encode_follow_set);
+      responses = u_memory.b_count - responses_before;
+      if (responses < 48)
+        fail($sformatf("LOAD of C%0d behind the held load of target C%0d completed with %0d of the 48 save responses in",
+                       encode_follow_set, target, responses));
+      else
+        $display("%t LOAD of C%0d behind the held load of target C%0d completed after the save's %0d responses",
+                 $realtime, encode_follow_set, target, responses);
+    end
     while (!(u_memory.ar_since_mark > 0 || checker_abort))
       @(posedge clk);
     if (u_memory.aw_count < saves_before + 48 || u_memory.first_ar_since_mark < u_memory.last_b_cycle)
@@ -666,8 +758,14 @@ module cdfa_tb;
     else
       $display("%t load of target C%0d during the encode of frame %0d started at cycle %0d after the save",
                $realtime, target, frame, u_memory.first_ar_since_mark);
-    wait_load(target, 1'b0);
+    for (int cycle = 0; cycle < 100000 && u_memory.ar_since_mark < 48 * order.size() && !checker_abort; cycle++)
+      @(posedge clk);
+    foreach (order[i])
+      wait_load(order[i], 1'b0);
+    if (encode_follow_set >= 0)
+      check_load_bursts(order, "written during the encode");
     target_load_done = 1'b1;
+    target_load_running = 1'b0;
   endtask
 
   // With the replay of frame F - 3 held back, the sweep of frame F - 2 cannot start, so
@@ -770,8 +868,8 @@ module cdfa_tb;
       foreach (intake_hold_frames[i])
         if (intake_hold_frames[i] == frame)
           check_intake_capacity(frame + 3);
-      if (u_replay.release_frames < frame + 1)
-        u_replay.release_frames = frame + 1;
+      if (u_replay.release_frames < frame + 1 + replay_ahead)
+        u_replay.release_frames = frame + 1 + replay_ahead;
       if (target_load_test && !target_load_done && frame_list[frame][162] && frame_list[frame][164:163] != 0) begin
         target_load_done = 1'b1;
         fork
@@ -809,7 +907,7 @@ module cdfa_tb;
     int mismatches;
     while (!(u_bytes.done() && u_tokens.done() && u_replay.done()))
       @(posedge clk);
-    while (checker_running)
+    while (checker_running || target_load_running)
       @(posedge clk);
     if (frames_checked != frame_count)
       fail($sformatf("%0d of %0d frame decisions checked", frames_checked, frame_count));
@@ -1274,6 +1372,8 @@ module cdfa_tb;
     load_case(case_name);
     queued_loads = 1'b1;
     target_load_test = 1'b1;
+    encode_follow_set = 0;
+    replay_ahead = 1;
     u_bytes.ready_percent = 60;
     run_case(1'b0);
   endtask
@@ -1288,6 +1388,8 @@ module cdfa_tb;
   task automatic run_drain_race();
     case_name = "drain_race";
     load_case(case_name);
+    queued_loads = 1'b1;
+    queued_sets = '{2, 2, 1, 0};
     run_case(1'b0);
   endtask
 
@@ -1302,6 +1404,9 @@ module cdfa_tb;
   task automatic run_first_touch();
     case_name = "first_touch";
     load_case(case_name);
+    queued_loads = 1'b1;
+    queued_sets = '{3, 1, 0, 2, 1};
+    reloaded_set = 1;
     run_case(1'b0);
   endtask
 

@@ -61,6 +61,7 @@ module cdfa_tb_axi_memory (
   longint last_activity_cycle = 0;
   int ar_since_mark = 0;
   longint first_ar_since_mark = -1;
+  logic [31:0] ar_addresses [$];
   int error_bursts_read = 0;
 
   typedef struct {
@@ -93,6 +94,7 @@ module cdfa_tb_axi_memory (
   task automatic mark();
     ar_since_mark = 0;
     first_ar_since_mark = -1;
+    ar_addresses.delete();
   endtask
 
   function automatic bit idle();
@@ -188,6 +190,7 @@ module cdfa_tb_axi_memory (
         if (ar_since_mark == 0)
           first_ar_since_mark = cycle;
         ar_since_mark++;
+        ar_addresses.push_back(axi_araddr);
         last_activity_cycle = cycle;
       end
       axi_arready <= chance(ready_percent) && !stalled();
