@@ -52,7 +52,9 @@ order is free and any model may choose it.
        earlier load, then completes. Commands are taken in order.
    * - A ``LOAD`` write while a load is running
      - The write completes when the core has taken the command, and the load starts
-       when the running one ends.
+       when the running one ends. The waiting command is not shown as load held, and
+       for one cycle between the two loads the core shows no load active or held,
+       which ``STATUS`` can show too.
    * - A ``LOAD`` command for the set that is loading
      - The second load runs after the first. Its start clears the loaded bit again.
    * - A configuration write while an image transfer is in flight
