@@ -49,9 +49,11 @@ Checks of every run
 
 Every run resets both domains, reads ``ID`` and ``PARAMS``, writes the case's register
 writes and ``IRQ_ENABLE`` bit 0, runs the case's loads (each one waited for through
-``STATUS``, except in the ``refresh`` run), and then offers the token stream
-continuously. The replay of frame N is offered once the bench has read frame N's
-decision, so that no decision can be overwritten before it is read.
+``STATUS``, except in the ``refresh``, ``drain_race`` and ``first_touch`` runs, which
+write them back to back), and then offers the token stream continuously. The replay of
+frame N is offered once the bench has read frame N's decision, so that no decision can
+be overwritten before it is read. The ``refresh`` run offers it one frame earlier
+(Queued loads).
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +79,10 @@ decision, so that no decision can be overwritten before it is read.
    * - APB
      - No access may end with ``apb_pslverr`` unless the run expects it, and no access
        may take more than 200,000 ``pclk`` cycles.
+   * - Token stream stops
+     - Whenever a beat is offered and refused for 1,000 cycles, the beat taken eleven
+       beats before must be the header of a frame whose set is not yet known to be clear
+       (Held intake).
 
 Runs
 ----
@@ -111,9 +117,12 @@ Runs
      - refresh
      - The case's three ``LOAD`` writes back to back. Four-tile frame with the update
        tile followed by another tile on lane 0, byte stream ready 60% of cycles, a load
-       of the target during the encode
-     - 48 read bursts for each ``LOAD`` and every loaded set marked loaded, saved
-       context, load held until the save ends
+       of the target during the encode with a ``LOAD`` of C0 written behind it, and the
+       replay of frame 1 offered with that of frame 0
+     - 48 read bursts for each ``LOAD`` in the order written and every loaded set marked
+       loaded, saved context, load held until the save ends, the ``LOAD`` of C0 complete
+       only after the save's 48 write responses, and 96 bursts for the two loads, the
+       target's first
      - 3, 16, 18, 19
    * - ``candidates``
      - candidates
@@ -127,19 +136,22 @@ Runs
    * - ``framing``
      - framing
      - One-tile, three-tile and unequal-tile frames, a tile change on one row, a frame
-       ending on row 0, an empty frame, a frame that the next header closes, replay
-       offered 85% of cycles. The replay of frame 0 is held back until the token stream
-       has stopped at the header of frame 3
+       ending on row 0, an empty frame, a frame that the next header closes, then a
+       three-token frame, an empty frame and a five-token frame, replay offered 85% of
+       cycles. The replay of frames 0 and 5 is held back until the token stream has
+       stopped at the header of frame 3 and of frame 8
      - ``tok_tready`` low for 1,000 cycles with exactly eleven beats taken from the
-       header of frame 3, and the closed frame's token error as every run checks its
-       decision
+       headers of frames 3 and 8, and the closed frame's token error as every run checks
+       its decision
      - 6, 8, 9, 19
    * - ``drain_race``
      - drain_race
-     - One frame with refresh. The update tile is lane 0's only tile and ends on eight
-       dirty rows, so its drain writes the target behind it and row 0, in the last way,
-       goes last. Lane 1's tile is eight symbols long and goes idle first
-     - Saved row 0 of the target is the update tile's, not the primary's
+     - ``LOAD`` writes of sets 2, 2, 1 and 0 back to back. One frame with refresh. The
+       update tile is lane 0's only tile and ends on eight dirty rows, so its drain
+       writes the target behind it and row 0, in the last way, goes last. Lane 1's tile
+       is eight symbols long and goes idle first
+     - 192 read bursts in the order written. Saved row 0 of the target is the update
+       tile's, not the primary's
      - 22, 26 of the drain review
    * - ``errors``
      - errors
@@ -188,11 +200,13 @@ Runs
      - 2, 6, 9, 19
    * - ``first_touch``
      - first_touch
-     - On each lane, for each of the 24 row groups, a tile on eight rows of the group
-       and then a tile that touches those rows again only after 40 symbols on another
-       row, beyond the lookahead's reach at the tile start
-     - As every run: the late first touches must read the primary, not the rows that
-       the lane wrote back from the tile before
+     - ``LOAD`` writes of sets 3, 1, 0, 2 and 1 back to back. On each lane, for each of
+       the 24 row groups, a tile on eight rows of the group and then a tile that touches
+       those rows again only after 40 symbols on another row, beyond the lookahead's
+       reach at the tile start
+     - 240 read bursts in the order written, and ``STATUS`` showing set 1 loaded and
+       then not loaded while its second load runs. The late first touches must read the
+       primary, not the rows that the lane wrote back from the tile before
      - 9
 
 Figures
@@ -261,15 +275,60 @@ Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
 Held intake
 -----------
 
-The framing run checks the intake's depth from the frame rules alone. While the replay
-of frame 0 is held back, the encode of frame 0 cannot end, so the sweep of frame 1
-cannot start and H1 is not cleared. The header of frame 3, which needs H1, waits as long
-as the replay is held, and the beats behind it fill the path until ``tok_tready`` stays
-low with eleven beats taken from the header (Intake and histogram, Frame boundaries).
-The bench judges the count once ``tok_tready`` has been low for 1,000 cycles. Ten beats
-of the slowest traffic class of the histogram's rate table (0.39 tokens a cycle) take
-about 50 cycles, so no stall of the path on misses lasts that long. The replay of frame
-0 is then released and the case runs to its end. The run passes with seeds 1 to 5.
+The intake's depth is checked from the frame rules alone. The header of frame F waits
+until the sweep of frame F - 2 has cleared its set, and the beats behind it fill the
+path until ``tok_tready`` stays low with eleven beats taken from the header (Intake and
+histogram, Frame boundaries).
+
+Every run watches the token stream. When a beat has been offered and refused for 1,000
+cycles, a header must be waiting, and the beat taken eleven beats before the refused
+one must be that header. Ten beats of the slowest traffic class of the histogram's rate
+table (0.39 tokens a cycle) take about 50 cycles, so no stall of the path on misses
+lasts that long. The sweep clears each half row one cycle after reading it, so a set is
+clear before its sweep's decision (Cost engine, Pipeline). Once the bench has read the
+decision of frame F - 2, the header of frame F has therefore been let through, and a
+stop with that header eleven beats back fails. Without this rule a path one beat
+shallower would pass wherever the waiting header follows an empty frame's header. The
+workload, stall, candidates, errors, backpressure and framing runs judge 4, 4, 3, 1, 4
+and 10 stops, at the headers of frames 2 to 11. The other runs have none.
+
+The framing run also makes two stops by holding the replay. While the replay of frame 0
+is held back, the encode of frame 0 cannot end, so the sweep of frame 1 cannot start and
+H1 is not cleared. The header of frame 3 then waits as long as the replay is held. The
+bench counts the beats taken from that header once ``tok_tready`` has been low for
+1,000 cycles, and then releases the replay. The replay of frame 5 is held in the same
+way for the header of frame 8. The eleven beats from that header are the header and two
+beats of a three-token frame (the second a half beat with ``tok_tlast``), the header of
+an empty frame, the header and three beats of a five-token frame, and the header and two
+beats of frame 11. The run passes with seeds 1 to 5.
+
+Queued loads
+------------
+
+Three runs write ``LOAD`` commands back to back, each as soon as the write before it
+has completed, so that every write waits while the command before it is held (Requests
+that meet). The AXI model records each read address. The bursts since the first write
+must be 48 for each load, in the order written, each load reading rows 0 to 767 from its
+set's base address. The queue is finished once every burst has been requested and
+``STATUS`` shows no load active or held and every set of the queue loaded. ``STATUS``
+alone cannot tell, because it can show neither bit for a moment between two loads. The
+loaded data are judged as in every run, by the totals of each sweep and the bytes coded
+from the primary.
+
+The ``refresh`` run writes the case's sets 0, 1 and 2. The ``drain_race`` run writes 2,
+2, 1 and 0, so the second load of set 2 is taken while the first runs. The
+``first_touch`` run writes 3, 1, 0, 2 and 1, and its polls of ``STATUS`` must see set 1
+loaded and then not loaded while a load runs, because the start of a load clears the
+set's loaded bit (Context store, Loaded bits). A load lasts about 110 ``pclk`` cycles and
+the status crossing at most about 14.
+
+In the ``refresh`` run a ``LOAD`` of C0 is also written behind the load of the refresh
+target during the encode of frame 0. The target's load is held until the save ends, so
+the write of C0 must not complete before the AXI model has given the save's 48 write
+responses. That write holds the APB bus until the held load starts. When the sweep of
+frame 1 starts first, as it does in the run, the load of C2, which frame 1 takes as its
+primary, waits for the encode of frame 1. The bench could not read frame 1's decision
+meanwhile, so the run offers the replay of frame 1 together with frame 0's.
 
 Four-state runs
 ---------------
@@ -279,10 +338,11 @@ kit's sequential cells and without their timing blocks. The eleven runs as they 
 before ``first_touch`` and the checks of the second mutant draw passed there on the RTL
 of commit ``e72c80f`` with seed 1, with the workload's ``lane_rate`` at 1.0000 as in
 Verilator, and the ten runs before ``drain_race`` had given the same figures as in
-Verilator on the earlier RTL. The ``first_touch`` run and the new checks of the
-``framing`` and ``refresh`` runs have run only in Verilator. The ``both_resets`` and
-``backpressure`` runs end after 231,270 and 83,728 cycles there, against 231,585 and
-82,908 in Verilator, because the two simulators draw different random values from the
+Verilator on the earlier RTL. All twelve runs of the bench of commit ``a08a511``, with
+the held intake and queued load checks, passed there with seed 1 on the RTL as frozen.
+Each run took as many cycles as in Verilator except ``both_resets`` and
+``backpressure``, which end after 231,270 and 83,728 cycles there, against 231,585 and
+82,919 in Verilator, because the two simulators draw different random values from the
 same seed.
 
 Design review coverage
@@ -421,6 +481,10 @@ Known gaps
   ports of ``cdfa`` and is tested only in the histogram's unit testbench (Surviving
   mutants).
 - A load during an encode is checked only for the refresh target, not for the primary.
+- A stop of the token stream is judged only after 1,000 cycles. Where the header eleven
+  beats back is not yet known to be let through and a later header stands closer, the
+  bench cannot tell which of them waits, so the count is then judged only at the held
+  headers of the ``framing`` run, which the frame rules name.
 - ``ERRORS`` bits 15:0 are accepted when they count the token stream's errors or both
   streams' errors, because the specification does not say whether replay tokens in
   error are counted.
@@ -576,9 +640,11 @@ rule of the specification or the interface document (run record Mutants 3).
      - Run
      - Check and rule
    * - 17
-     - ``framing``
-     - ``tok_tready`` stops with eleven beats taken from the waiting header of frame 3
-       (Intake and histogram, Frame boundaries). The mutant stops at ten.
+     - ``framing`` and every run with a stop
+     - ``tok_tready`` stops with eleven beats taken from the waiting headers of frames 3
+       and 8, and from the waiting header at every stop of the token stream (Intake and
+       histogram, Frame boundaries). The mutant stops at ten and fails the workload,
+       stall, candidates, errors, backpressure and framing runs.
    * - 23
      - ``first_touch``
      - Every byte, because a tile never sees a row adapted by another tile (Tiles,
@@ -590,10 +656,12 @@ rule of the specification or the interface document (run record Mutants 3).
        clear, C3 no longer loaded (Intake and histogram, Frame boundaries). The mutant
        saves C3.
    * - 102
-     - ``refresh``
-     - Three ``LOAD`` writes back to back read 144 bursts and leave C0 to C2 loaded
-       (Requests that meet, a ``LOAD`` write while an earlier command is still held).
-       The mutant reads 96.
+     - ``refresh``, ``drain_race``, ``first_touch``
+     - ``LOAD`` writes back to back read 48 bursts each in the order written and leave
+       their sets loaded, and a ``LOAD`` written behind the held load of the refresh
+       target completes only after the save (Requests that meet, a ``LOAD`` write while
+       an earlier command is still held). The mutant reads 96 bursts of 144, 192 and
+       240, and its ``LOAD`` of C0 completes with none of the save's responses in.
 
 Behaviour without effect at the ports
 -------------------------------------
