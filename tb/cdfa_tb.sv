@@ -19,6 +19,7 @@ module cdfa_tb;
   localparam logic [31:0] ID_VALUE = 32'h4344_4641;
   localparam real STALL_LANE_FLOOR = 0.6649;
   localparam int INTAKE_BEATS = 11;
+  localparam int STOP_CYCLES = 1000;
 
   // clocks and resets
   real period_ns = 0.952;
@@ -240,6 +241,7 @@ module cdfa_tb;
   logic [167:0] frame_list [0:1023];
   logic [255:0] memory_expected [0:3071];
   logic [63:0]  headers [0:1023];
+  int header_beat [0:1023];
   int apb_count;
   int load_count;
   int frame_count;
@@ -264,17 +266,26 @@ module cdfa_tb;
   bit target_load_test = 1'b0;
   bit sweep_load_done = 1'b0;
   bit target_load_done = 1'b0;
+  bit target_load_running = 1'b0;
   bit release_on_irq = 1'b0;
   int release_on_irq_frames = 0;
   longint irq_rise_cycles [$];
   logic irq_previous = 1'b0;
 
-  // intake capacity behind a waiting header
-  bit intake_hold_test = 1'b0;
-  int intake_hold_frame = 3;
+  // intake capacity behind a waiting header: the replay of each listed frame is held
+  // until the header three frames on has stopped the token stream
+  int intake_hold_frames [$];
+  int intake_low_cycles = 0;
+  int intake_stop_frames [$];
 
-  // LOAD writes back to back
+  // replay offered this many frames ahead of the decisions read
+  int replay_ahead = 0;
+
+  // LOAD writes back to back, in the run's own order or else the case's
   bit queued_loads = 1'b0;
+  int queued_sets [$];
+  int reloaded_set = -1;
+  int encode_follow_set = -1;
 
   always #(period_ns / 2.0) clk = ~clk;
 
@@ -329,6 +340,7 @@ module cdfa_tb;
       apb_writes[i] = '0;
       frame_list[i] = '0;
       headers[i] = '0;
+      header_beat[i] = -1;
     end
     for (int i = 0; i < 64; i++)
       load_list[i] = '0;
@@ -356,6 +368,7 @@ module cdfa_tb;
       beat = u_tokens.beats[i];
       if (beat[73] && frame < 1024) begin
         headers[frame] = beat[63:0];
+        header_beat[frame] = i;
         frame++;
       end
     end
@@ -474,30 +487,97 @@ module cdfa_tb;
     end
   endtask
 
+  function automatic logic [31:0] set_base_value(input int set);
+    logic [31:0] value;
+    value = 32'h0;
+    for (int i = 0; i < apb_count; i++)
+      if (apb_writes[i][43:32] == REG_SET_BASE + 12'(4 * set))
+        value = apb_writes[i][31:0];
+    return {value[31:5], 5'd0};
+  endfunction
+
+  // Commands are taken in order, so the bursts since the mark must be 48 for each load in
+  // the order written, each load reading its set's rows 0 to 767 from its base.
+  task automatic check_load_bursts(input int order [$], input string label);
+    int wrong;
+    logic [31:0] expected;
+    wrong = 0;
+    if (u_memory.ar_since_mark != 48 * order.size()) begin
+      fail($sformatf("%0d LOADs %s read %0d bursts, expected %0d", order.size(), label, u_memory.ar_since_mark,
+                     48 * order.size()));
+      return;
+    end
+    foreach (order[i])
+      for (int burst = 0; burst < 48; burst++) begin
+        expected = set_base_value(order[i]) + 32'(512 * burst);
+        if (u_memory.ar_addresses[48 * i + burst] != expected) begin
+          if (wrong == 0)
+            fail($sformatf("burst %0d of LOAD %0d (set %0d) %s read 0x%08h, expected 0x%08h", burst, i, order[i],
+                           label, u_memory.ar_addresses[48 * i + burst], expected));
+          wrong++;
+        end
+      end
+    if (wrong == 0)
+      $display("%t %0d LOADs %s (sets%s) read %0d bursts in order", $realtime, order.size(), label,
+               set_names(order), u_memory.ar_since_mark);
+  endtask
+
+  function automatic string set_names(input int order [$]);
+    string text;
+    text = "";
+    foreach (order[i])
+      text = {text, $sformatf(" %0d", order[i])};
+    return text;
+  endfunction
+
   // every LOAD written at once, each write waiting while another load is held
   task automatic run_queued_loads();
     bit accepted;
     bit finished;
+    bit seen_loaded;
+    bit seen_cleared;
     logic [31:0] status;
     logic [3:0] sets;
+    int order [$];
+    if (queued_sets.size() > 0)
+      order = queued_sets;
+    else
+      for (int i = 0; i < load_count; i++)
+        order.push_back(int'(load_list[i][1:0]));
     sets = '0;
     u_memory.mark();
-    for (int i = 0; i < load_count; i++) begin
-      issue_load(int'(load_list[i][1:0]), accepted);
-      sets[load_list[i][1:0]] = 1'b1;
+    foreach (order[i]) begin
+      issue_load(order[i], accepted);
+      sets[order[i]] = 1'b1;
     end
+
+    // STATUS can show no load for a moment between two queued loads, so the queue counts
+    // as finished only once every burst has been asked for. A load of a set that is
+    // already loaded clears its bit when it starts.
     finished = 1'b0;
+    seen_loaded = 1'b0;
+    seen_cleared = 1'b0;
     for (int poll = 0; poll < 2000 && !finished; poll++) begin
       read_register(REG_STATUS, status);
-      finished = !status[4] && !status[5] && (status[3:0] & sets) == sets;
+      if (reloaded_set >= 0) begin
+        seen_loaded |= status[reloaded_set];
+        seen_cleared |= seen_loaded && !status[reloaded_set] && (status[4] || status[5]);
+      end
+      finished = u_memory.ar_since_mark >= 48 * order.size() && !status[4] && !status[5]
+        && (status[3:0] & sets) == sets;
     end
     while (!u_memory.idle())
       @(posedge clk);
-    if (!finished || u_memory.ar_since_mark != 48 * load_count)
-      fail($sformatf("%0d LOADs written back to back read %0d bursts, expected %0d (STATUS 0x%08h)", load_count,
-                     u_memory.ar_since_mark, 48 * load_count, status));
+    if (!finished || u_memory.ar_since_mark != 48 * order.size())
+      fail($sformatf("%0d LOADs written back to back read %0d bursts, expected %0d (STATUS 0x%08h)", order.size(),
+                     u_memory.ar_since_mark, 48 * order.size(), status));
     else
-      $display("%t %0d LOADs written back to back read %0d bursts", $realtime, load_count, u_memory.ar_since_mark);
+      check_load_bursts(order, "written back to back");
+    if (reloaded_set >= 0 && !seen_cleared)
+      fail($sformatf("STATUS never showed set %0d not loaded while its second load ran", reloaded_set));
+    else if (reloaded_set >= 0)
+      $display("%t STATUS showed set %0d loaded, then not loaded while its second load ran", $realtime,
+               reloaded_set);
   endtask
 
   // loads set 3 with every beat answered SLVERR; it must stay not loaded
@@ -642,15 +722,33 @@ module cdfa_tb;
     sweep_load_done = 1'b1;
   endtask
 
-  // a LOAD of the refresh target while its frame encodes must wait until the save ends
+  // A LOAD of the refresh target while its frame encodes must wait until the save ends. A
+  // second LOAD written behind it must wait until that load has started.
   task automatic load_during_encode(input int frame);
     int target;
     int saves_before;
+    int responses_before;
+    int responses;
     bit accepted;
+    int order [$];
+    target_load_running = 1'b1;
     target = int'(frame_list[frame][164:163]);
     saves_before = u_memory.aw_count;
+    responses_before = u_memory.b_count;
     u_memory.mark();
     issue_load(target, accepted);
+    order.push_back(target);
+    if (encode_follow_set >= 0) begin
+      issue_load(encode_follow_set, accepted);
+      order.push_back(encode_follow_set);
+      responses = u_memory.b_count - responses_before;
+      if (responses < 48)
+        fail($sformatf("LOAD of C%0d behind the held load of target C%0d completed with %0d of the 48 save responses in",
+                       encode_follow_set, target, responses));
+      else
+        $display("%t LOAD of C%0d behind the held load of target C%0d completed after the save's %0d responses",
+                 $realtime, encode_follow_set, target, responses);
+    end
     while (!(u_memory.ar_since_mark > 0 || checker_abort))
       @(posedge clk);
     if (u_memory.aw_count < saves_before + 48 || u_memory.first_ar_since_mark < u_memory.last_b_cycle)
@@ -660,12 +758,18 @@ module cdfa_tb;
     else
       $display("%t load of target C%0d during the encode of frame %0d started at cycle %0d after the save",
                $realtime, target, frame, u_memory.first_ar_since_mark);
-    wait_load(target, 1'b0);
+    for (int cycle = 0; cycle < 100000 && u_memory.ar_since_mark < 48 * order.size() && !checker_abort; cycle++)
+      @(posedge clk);
+    foreach (order[i])
+      wait_load(order[i], 1'b0);
+    if (encode_follow_set >= 0)
+      check_load_bursts(order, "written during the encode");
     target_load_done = 1'b1;
+    target_load_running = 1'b0;
   endtask
 
-  // With the replay of frame 0 held back, the sweep of frame 1 cannot start, so H1 stays
-  // full and the header of the given odd frame waits for it with the path full behind it.
+  // With the replay of frame F - 3 held back, the sweep of frame F - 2 cannot start, so
+  // its set stays full and the header of frame F waits for it with the path full behind it.
   task automatic check_intake_capacity(input int frame);
     int header_position;
     int headers_seen;
@@ -689,7 +793,7 @@ module cdfa_tb;
     // tok_tready for 1,000 cycles is judged as the stop.
     start_cycle = clk_cycle;
     low_cycles = 0;
-    while (low_cycles < 1000 && clk_cycle < start_cycle + 50000 && !checker_abort) begin
+    while (low_cycles < STOP_CYCLES && clk_cycle < start_cycle + 50000 && !checker_abort) begin
       @(posedge clk);
       if (u_tokens.position > header_position && !tok_tready)
         low_cycles++;
@@ -697,7 +801,7 @@ module cdfa_tb;
         low_cycles = 0;
     end
     taken = u_tokens.position - header_position;
-    if (low_cycles < 1000)
+    if (low_cycles < STOP_CYCLES)
       report_frame($sformatf("token stream not stopped at the header of frame %0d, %0d beats taken from it",
                              frame, taken));
     else if (taken != INTAKE_BEATS)
@@ -706,6 +810,47 @@ module cdfa_tb;
     else
       $display("%t header of frame %0d waiting with %0d beats taken from it", $realtime, frame, taken);
   endtask
+
+  // A beat refused for 1,000 cycles means that a header waits, whatever the run, and
+  // that header must be the beat taken eleven beats back. The header of frame F waits
+  // only for the clear of its set by the sweep of frame F - 2, which ends before that
+  // sweep's decision, so once the bench has read that decision the header has been let
+  // through and cannot be the one that waits.
+  task automatic judge_intake_stop();
+    int position;
+    int frame;
+    string nearby;
+    position = u_tokens.position;
+    frame = -1;
+    for (int f = 0; f < frame_count; f++)
+      if (header_beat[f] == position - INTAKE_BEATS)
+        frame = f;
+    if (frame >= 0 && frames_checked >= frame - 1)
+      fail($sformatf("token stream stopped with %0d beats taken from the header of frame %0d, which the decision of frame %0d had let through",
+                     INTAKE_BEATS, frame, frame - 2));
+    else if (frame >= 0) begin
+      intake_stop_frames.push_back(frame);
+      $display("%t token stream stopped with %0d beats taken from the waiting header of frame %0d", $realtime,
+               INTAKE_BEATS, frame);
+    end else begin
+      nearby = "";
+      for (int f = 0; f < frame_count; f++)
+        if (header_beat[f] >= 0 && header_beat[f] < position && header_beat[f] + 2 * INTAKE_BEATS > position)
+          nearby = {nearby, $sformatf(" %0d (frame %0d)", position - header_beat[f], f)};
+      fail($sformatf("token stream stopped at beat %0d with no header %0d beats back, headers taken%s beats back",
+                     position, INTAKE_BEATS, nearby == "" ? " none" : nearby));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n || !tok_tvalid || tok_tready)
+      intake_low_cycles = 0;
+    else if (intake_low_cycles < STOP_CYCLES) begin
+      intake_low_cycles++;
+      if (intake_low_cycles == STOP_CYCLES)
+        judge_intake_stop();
+    end
+  end
 
   task automatic frame_checker();
     bit seen;
@@ -720,10 +865,11 @@ module cdfa_tb;
         break;
       check_frame(frame);
       frames_checked = frame + 1;
-      if (intake_hold_test && frame == 0)
-        check_intake_capacity(intake_hold_frame);
-      if (u_replay.release_frames < frame + 1)
-        u_replay.release_frames = frame + 1;
+      foreach (intake_hold_frames[i])
+        if (intake_hold_frames[i] == frame)
+          check_intake_capacity(frame + 3);
+      if (u_replay.release_frames < frame + 1 + replay_ahead)
+        u_replay.release_frames = frame + 1 + replay_ahead;
       if (target_load_test && !target_load_done && frame_list[frame][162] && frame_list[frame][164:163] != 0) begin
         target_load_done = 1'b1;
         fork
@@ -761,7 +907,7 @@ module cdfa_tb;
     int mismatches;
     while (!(u_bytes.done() && u_tokens.done() && u_replay.done()))
       @(posedge clk);
-    while (checker_running)
+    while (checker_running || target_load_running)
       @(posedge clk);
     if (frames_checked != frame_count)
       fail($sformatf("%0d of %0d frame decisions checked", frames_checked, frame_count));
@@ -1226,6 +1372,8 @@ module cdfa_tb;
     load_case(case_name);
     queued_loads = 1'b1;
     target_load_test = 1'b1;
+    encode_follow_set = 0;
+    replay_ahead = 1;
     u_bytes.ready_percent = 60;
     run_case(1'b0);
   endtask
@@ -1240,13 +1388,15 @@ module cdfa_tb;
   task automatic run_drain_race();
     case_name = "drain_race";
     load_case(case_name);
+    queued_loads = 1'b1;
+    queued_sets = '{2, 2, 1, 0};
     run_case(1'b0);
   endtask
 
   task automatic run_framing();
     case_name = "framing";
     load_case(case_name);
-    intake_hold_test = 1'b1;
+    intake_hold_frames = '{0, 5};
     u_replay.valid_percent = 85;
     run_case(1'b0);
   endtask
@@ -1254,6 +1404,9 @@ module cdfa_tb;
   task automatic run_first_touch();
     case_name = "first_touch";
     load_case(case_name);
+    queued_loads = 1'b1;
+    queued_sets = '{3, 1, 0, 2, 1};
+    reloaded_set = 1;
     run_case(1'b0);
   endtask
 
@@ -1314,6 +1467,7 @@ module cdfa_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("%t %0d stops of the token stream judged", $realtime, intake_stop_frames.size());
     errors += u_apb.errors + u_memory.errors + u_bytes.errors + u_reset_checker.errors;
     $display("%t %0d cycles, %0d errors", $realtime, clk_cycle, errors);
     $display("FIGURE cycles %0d", clk_cycle);
