@@ -205,6 +205,18 @@ that the same tables on layout l5 do not contain, and was corrected.
 A flat timing of the chip can read hold inside a block a few picoseconds worse than the
 block alone, so the chip should keep its own margin at these ports.
 
+Register interface
+------------------
+
+A ``LOAD`` write behind a command that is still held waits with ``apb_pready`` low
+until the earlier load starts (specification, Requests that meet). A load into the
+primary or refresh target of the frame that encodes is held until that encode and its
+save end, so the bus stays busy while the encode runs. Software that releases the
+replay stream only after reading a decision over the same APB port must therefore not
+write a second ``LOAD`` while ``STATUS`` shows a load held, or the bus and the encode
+wait on each other. The top-level bench met this in its ``refresh`` run and offers the
+replay there a frame ahead of the decision (run record Mutants 4).
+
 Resets
 ------
 
