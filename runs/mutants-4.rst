@@ -72,7 +72,7 @@ Results
 
 All twelve runs passed in Verilator (``make bench THREADS=3``) and in the four-state
 simulator with seed 1, from the bench's file list with the kit's sequential cells
-and ``-nospecify``. The changed runs also passed with seeds 2 to 5 in Verilator, and so
+and without their timing blocks. The changed runs also passed with seeds 2 to 5 in Verilator, and so
 did ``candidates`` and ``backpressure``.
 
 .. list-table::
