@@ -1,5 +1,6 @@
 # command lines of synthesis, layout, simulation and equivalence checking
-THREADS ?= 6
+# every layout and release record was built at this count, and runs repeat exactly only at a fixed one
+THREADS ?= 4
 
 # synthesis: TOP FILELIST SDC OUTDIR, slow corner, LVT and SLVT
 SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
