@@ -88,7 +88,7 @@ seen high while its acknowledge is low.
      - A configuration write, or the end of a core reset
    * - Load command
      - ``pclk`` to ``clk``
-     - Set number (2 bits)
+     - Set number (2 bits), and back with the acknowledge the reject flag
      - A ``LOAD`` write
    * - Core status
      - ``clk`` to ``pclk``
@@ -100,9 +100,13 @@ transfer is in flight. An APB reset can clear the APB copy while a request is hi
 never earlier than one ``pclk`` cycle after the request rose, and the core takes the
 image within 3 Tc, so an image is taken whole or not at all.
 
-The core acknowledges a load command when it enters ``load_valid``, where it waits for
-the context store. The next command waits in the crossing until the first has been
-taken by the context store.
+The core answers a load command in the cycle in which it first sees the synchronized
+request. The command enters ``load_valid`` when that register is empty, where it waits
+for the context store, and is rejected otherwise. The answer is held with the
+acknowledge, a reject flag that the APB side reads while its copy of the acknowledge is
+high. The flag changes only when the core answers a new request, so it stays stable
+from the rise of the acknowledge until the APB side has seen it fall, also across a core
+reset, which clears the acknowledge but not the flag.
 
 The status is copied into the snapshot registers when the previous transfer has
 returned to idle. Events (decision, load done, save done, AXI read and write errors,
@@ -151,6 +155,9 @@ first stage.
    * - ``load_set_p``
      - ``load_set``
      - qualified by ``u_load_req_sync``
+   * - ``load_reject_c``
+     - ``apb_pslverr``
+     - qualified by ``u_load_ack_sync``
    * - ``snap_*``
      - ``in_*`` and the decision, total and sweep counter registers
      - qualified by ``u_status_req_sync``

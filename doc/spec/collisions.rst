@@ -47,14 +47,23 @@ order is free and any model may choose it.
    * - Any other APB access while the core is in reset
      - Reads return the APB copies, which keep their last values. Configuration writes
        complete and are sent to the core as a new image after the reset.
-   * - A ``LOAD`` write while an earlier command is still held
-     - The write waits (``apb_pready`` low) until the context store has started the
-       earlier load, then completes. Commands are taken in order.
-   * - A ``LOAD`` write while a load is running
-     - The write completes when the core has taken the command, and the load starts
-       when the running one ends. The waiting command is not shown as load held, and
-       for one cycle between the two loads the core shows no load active or held,
-       which ``STATUS`` can show too.
+   * - A ``LOAD`` write while an earlier command waits on the core's side of the
+       crossing (``load_valid``, which ``STATUS`` bit 5 shows with a delay)
+     - The write completes after five wait states with ``apb_pslverr`` and the command
+       is dropped. The waiting command is kept and starts as it would have.
+   * - A ``LOAD`` request that reaches the core in the cycle in which the waiting
+       command's load starts
+     - The core rejects it, because the waiting command still occupies its side of the
+       crossing in that cycle. A request that arrives one cycle later is taken. Either
+       way the write completes after five wait states, and a taken command loads
+       unless a core reset drops it (Resets).
+   * - A ``LOAD`` write while a load is running and no command waits
+     - The core takes the command, which waits and shows as load held until the
+       running load ends. Its load starts in the next cycle unless its set is held.
+       Commands are started in the order in which they were taken.
+   * - A command that the core takes while no load is active
+     - For one cycle the core shows neither load active nor load held, which
+       ``STATUS`` can show too. The load then starts, or the command shows as held.
    * - A ``LOAD`` command for the set that is loading
      - The second load runs after the first. Its start clears the loaded bit again.
    * - A configuration write while an image transfer is in flight

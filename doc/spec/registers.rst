@@ -82,16 +82,61 @@ changes. ``IRQ_STATUS`` bits are set by events that the crossing carries.
 
 A write to ``SET_BASE`` or ``MAP`` completes when the APB copy is written. If an image
 transfer is in flight it waits (``apb_pready`` low) until the transfer ends, so that the
-image never changes while the core takes it. A write to ``LOAD`` needs the core: it
-waits until the core has taken the command, and while the core is in reset it completes
-with ``apb_pslverr`` and is dropped. Software writes the context map only while no frame
-is in intake or encode.
+image never changes while the core takes it. Software writes the context map only
+while no frame is in intake or encode.
 
-Every access takes at least two wait states, because the APB inputs are registered at
-the pins. The core has taken a ``LOAD`` command when the command has entered the core's
-side of the crossing. A held command waits there and shows as load held in ``STATUS``,
-and a second ``LOAD`` write waits until the context store has started the first. A
-``LOAD`` write with ``apb_pstrb[0]`` clear does nothing and completes without error.
+A write to ``LOAD`` needs the core's answer. The core takes the command when its side of
+the crossing holds no other command, and rejects it otherwise. A taken command
+completes without error. A rejected command, and a ``LOAD`` written while the core is
+in reset, completes with ``apb_pslverr`` and is dropped. Neither sets a bit in
+``ERRORS`` or ``IRQ_STATUS``. A ``LOAD`` write with ``apb_pstrb[0]`` clear does nothing
+and completes without error.
+
+A taken command waits on the core's side of the crossing until the context store
+starts its load, which happens once no load is active and the command's set is not held
+(specification, Requests that meet). In the core, load held (``STATUS`` bit 5) is set
+from the second cycle after the command is taken until the cycle in which its load
+starts, and the APB copy follows within about 14 ``pclk`` cycles.
+
+After a ``LOAD`` that completes with ``apb_pslverr``, software reads ``STATUS``. With
+bit 6 set it writes the command again after the core reset, and otherwise once bit 5
+reads 0, or on the load done interrupt of the waiting command. A write that is rejected
+again is retried in the same way. A command that waits for the primary or refresh
+target of the frame that encodes is held until that encode and its save end, so
+software must keep feeding the replay stream and serving the block while it waits to
+retry. A retry that is made to wait for a decision or for the end of the encode
+deadlocks the block, though no longer the bus.
+
+Every access completes within a fixed number of ``pclk`` cycles while both clocks run.
+Each access takes at least two wait states, because the APB inputs are registered at the
+pins. The table gives the longest wait of each access in wait states, the access-phase
+cycles with ``apb_pready`` low, for ``clk`` periods up to 2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - Any read
+     - 2
+   * - A write to any register but ``SET_BASE``, ``MAP`` and ``LOAD``, or to an unmapped
+       address
+     - 2
+   * - A write to ``SET_BASE`` or ``MAP`` with no image transfer in flight
+     - 2
+   * - A write to ``SET_BASE`` or ``MAP`` during an image transfer
+     - 7
+   * - A ``LOAD`` write that the core takes or rejects
+     - 5
+   * - A ``LOAD`` write while the core is in reset, or with ``apb_pstrb[0]`` clear
+     - 2
+   * - A ``LOAD`` write during which a core reset starts
+     - 5
+
+The image transfer keeps a configuration write waiting for at most five cycles, when
+the write reaches the pin registers in the cycle after the transfer has started. A
+``LOAD`` write waits three cycles for the round trip through the load crossing, which
+holds while four ``clk`` cycles fit in one ``pclk`` cycle.
 
 A write to ``ERRORS`` clears the token count when ``apb_pstrb[0]`` or ``apb_pstrb[1]``
 is set, and bits 18:16 when ``apb_pstrb[2]`` is set. A write of ones to ``IRQ_STATUS``
