@@ -150,3 +150,4 @@ unit: unit-lane unit-histogram unit-context-store unit-cost-engine unit-apb-regs
 include checks.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/eco.mk
