@@ -93,17 +93,29 @@ ci:
 	$(MAKE) test-checks
 	python3 scripts/check_route.py --timing $(BUILD)/reports/eco.rpt --drc $(BUILD)/reports/eco_drc.rpt
 	$(MAKE) equiv-final
+	$(MAKE) eco-route-check
+	signoff run signoff/cdfa_eco.toml --only lock,design,bench --out build/ci/eco-function
+	$(MAKE) eco-equiv
 
 # whole sign-off of the level, then the project's own checks on the same layout
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen signoff-eco
 signoff: tech
 	$(MAKE) final gds power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
-	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS)
+	$(MAKE) eco-final
+	$(MAKE) -k -j 2 signoff-frozen signoff-eco
 	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck bench-four-state equiv-final \
 	    scan_sim
+	$(MAKE) -k eco-checks eco-function eco-equiv eco-views
+
+# the frozen design and its ECO, run side by side; ECO_RECORD=--record renews the ECO's figures in the table
+signoff-frozen:
+	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS)
+
+signoff-eco:
+	signoff run signoff/cdfa_eco.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS) $(ECO_RECORD)
 
 # a release: the same whole run under the release bars, where no item may stand open
 .PHONY: release

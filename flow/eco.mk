@@ -16,7 +16,8 @@ ECO_LOGS := $(ECO_BUILD)/logs
 # the patched copy, a whole tree so that its benches run as the frozen design's do
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(ECO_PATCH) $(shell git ls-files $(ECO_TREE) 2>/dev/null)
+# only what the patch can touch remakes the copy, so that a change of the flow does not redo the ECO's synthesis
+$(ECO_SRC)/patched: $(ECO_PATCH) $(shell git ls-files rtl tb tests model design.json 2>/dev/null)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREE) $(ECO_SRC)/
@@ -91,3 +92,20 @@ eco-checks: $(ECO_BUILD)/final/$(TOP).gds
 # hand-off views from the ECO database; the database is taken as built, so that no frozen stage is remade under it
 eco-views: $(ECO_BUILD)/final/$(TOP).gds
 	$(MAKE) views BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final/$(TOP).odb -o $(ECO_BUILD)/final/$(TOP).gds
+
+# the README picture, standard cells by unit on the ECO database, and the ECO's cells in a window
+BLOCK_IMAGE ?= doc/images/block.png
+ECO_IMAGE ?= doc/images/eco_cells.png
+PICTURE_LEFS = $(addprefix --lef ,$(TECH_LEF) $(PLATFORM_LEFS))
+
+eco-picture: $(BLOCK_IMAGE) $(ECO_IMAGE)
+
+$(BLOCK_IMAGE): $(ECO_BUILD)/final/$(TOP).odb scripts/unit_picture.py
+	mkdir -p $(dir $@) $(ECO_LOGS)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(ECO_BUILD)/final/$(TOP).def $(PICTURE_LEFS) --out $@ \
+	    > $(ECO_LOGS)/block_picture.log
+
+$(ECO_IMAGE): $(ECO_BUILD)/final/$(TOP).odb scripts/unit_picture.py
+	mkdir -p $(dir $@) $(ECO_LOGS)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(ECO_BUILD)/final/$(TOP).def $(PICTURE_LEFS) \
+	    --instances $(ECO_BUILD)/patch/added.txt --margin 8 --out $@ > $(ECO_LOGS)/eco_picture.log
