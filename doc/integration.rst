@@ -208,14 +208,20 @@ block alone, so the chip should keep its own margin at these ports.
 Register interface
 ------------------
 
-A ``LOAD`` write behind a command that is still held waits with ``apb_pready`` low
-until the earlier load starts (specification, Requests that meet). A load into the
-primary or refresh target of the frame that encodes is held until that encode and its
-save end, so the bus stays busy while the encode runs. Software that releases the
-replay stream only after reading a decision over the same APB port must therefore not
-write a second ``LOAD`` while ``STATUS`` shows a load held, or the bus and the encode
-wait on each other. The top-level bench met this in its ``refresh`` run and offers the
-replay there a frame ahead of the decision (run record Mutants 4).
+Every register access completes within a fixed number of ``pclk`` cycles, at most seven
+wait states, so the block never holds a shared APB segment for longer (interface
+document, Registers). A ``LOAD`` write that finds an earlier command still waiting on
+the core's side of the crossing completes after five wait states with ``apb_pslverr``
+and is dropped, and sets no error or interrupt bit. Software then waits until
+``STATUS`` bit 5 (load held) reads 0, or for the earlier load's load done interrupt,
+and writes the command again. A load into the primary or refresh target of the frame
+that encodes is held until that encode and its save end, so the driver must keep
+feeding the replay stream while it waits to retry. A retry that is made to wait for a
+decision or for the end of the encode deadlocks the block, though not the bus.
+
+This is the behaviour of release 1.3. In release 1.2 such a write waited with
+``apb_pready`` low until the earlier load started, up to the end of an encode, so
+software had to avoid a second ``LOAD`` while ``STATUS`` showed a load held.
 
 Resets
 ------

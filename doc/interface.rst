@@ -3,7 +3,11 @@ Narcissus-CDFA interface
 
 This document gives what is seen at the ports and registers of ``cdfa``. The formats
 of tokens, headers and context rows, and the coding rules, are those of the
-specification.
+specification. It describes release 1.3. Release 1.2 differs only in the ``LOAD``
+write that finds an earlier command waiting on the core's side of the crossing, which
+there waited with ``apb_pready`` low until that command's load started, and in
+``STATUS`` bit 5, which there showed only a command held for its set and not one
+waiting behind a running load.
 
 Ports
 -----
