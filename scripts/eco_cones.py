@@ -141,6 +141,32 @@ class Netlist:
         cell = self.library.get(master)
         return set(cell["outputs"]) if cell else set()
 
+    def support(self, net, memo):
+        """the cut points in a net's fan-in cone, by name"""
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                memo[current] = frozenset([f"port {current}"]) if current in self.ports["input"] else frozenset()
+                continue
+            name, pin = driver
+            master = self.instances[name]["master"]
+            if SEQUENTIAL.match(master):
+                memo[current] = frozenset([self.cut_key(name, pin)])
+                continue
+            inputs = [n for p, n in self.instances[name]["pins"].items() if p not in self.output_pins(master)]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((n, False) for n in inputs if n not in memo)
+                continue
+            memo[current] = frozenset().union(*(memo.get(n, frozenset()) for n in inputs))
+        return memo[net]
+
     def cut_key(self, name, pin):
         master = self.instances[name]["master"]
         if re.match(r"^(DFFHQN|SDFH)", master):
@@ -305,7 +331,9 @@ def main():
     for key in dropped:
         print(f"  dropped {key}")
 
-    # old nets by function; a constant is never taken, since random values cannot tell rare functions from it
+    # Old nets by function. A constant is never taken, since random values cannot tell rare functions from it.
+    # For the same reason a net that is near constant inside its cone can look equal to a simpler function, so a
+    # net is only taken where its cone also reads exactly the same registers and ports.
     by_value = {}
     buffer_like = re.compile(r"^(BUF|HB)")
     for net, value in old_value.items():
@@ -313,9 +341,18 @@ def main():
             continue
         driver = old.driver.get(net)
         rank = 1 if driver and buffer_like.match(old.instances[driver[0]]["master"]) else 0
-        best = by_value.get(value)
-        if best is None or rank < best[0] or (rank == best[0] and net < best[1]):
-            by_value[value] = (rank, net)
+        by_value.setdefault(value, []).append((rank, net))
+    old_support = {}
+    new_support = {}
+    refused = []
+
+    def match(net):
+        support = new.support(net, new_support)
+        for _, candidate in sorted(by_value.get(new_value[net], [])):
+            if old.support(candidate, old_support) == support:
+                return candidate
+            refused.append((net, candidate))
+        return None
 
     # new registers: scan flops, clocked and enabled like the old register of the same unit that shares their clock
     new_registers = [key for key in changed if key.startswith("register ") and key not in old_points]
@@ -385,10 +422,10 @@ def main():
                     memo[net] = old.instances[name]["pins"][pin]
                     return memo[net]
                 sys.exit(f"cut point {name}/{pin} is not in the routed netlist")
-        value = new_value[net]
-        if value in by_value:
-            memo[net] = by_value[value][1]
-            return memo[net]
+        found = match(net)
+        if found is not None:
+            memo[net] = found
+            return found
         if driver is None:
             sys.exit(f"net {net} of the new netlist has no driver")
         name, pin = driver
@@ -514,6 +551,8 @@ def main():
         print(f"  add {inst['name']} {inst['master']} (from {inst['from']})")
     for name in edits["remove"]:
         print(f"  remove {name} {old.instances[name]['master']}")
+    for net, candidate in refused:
+        print(f"  refused {candidate} for {net}: same values, other registers or ports in its cone")
 
 
 if __name__ == "__main__":

@@ -143,11 +143,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_133623_", "_152791_", "_153390_", "_177458_"]
 reason = "the gates that decoded the old load acknowledge, load held and apb_pslverr; the patch replaces their cones and nothing else reads them"
 
-# ECO size, derived in run record ECO 1: the patch's 12 gates and one register, the 4 gates that they
-# replace, no cell moved, and the 40 nets that the edits touch
+# ECO size, derived in run record ECO 1: the patch's 13 gates and one register, the 4 gates that they
+# replace, no cell moved, and 46 nets with new wires (the 14 new nets, the 24 nets that the edits reconnect,
+# the 4 nets of the removed gates and the 4 neighbours that the router moved to clear its first pass)
 [[goal]]
 figure = "cells_added"
-max = 13
+max = 14
 
 [[goal]]
 figure = "cells_removed"
@@ -159,4 +160,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 46
