@@ -11,7 +11,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGS := $(ECO_BUILD)/logs
 
 .PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-final eco-checks eco-function eco-equiv eco-views \
-        eco-picture eco-route-check
+        eco-picture eco-route-check eco-overflow
 
 # the patched copy, a whole tree so that its benches run as the frozen design's do
 eco-src: $(ECO_SRC)/patched
@@ -109,3 +109,17 @@ $(ECO_IMAGE): $(ECO_BUILD)/final/$(TOP).odb scripts/unit_picture.py
 	mkdir -p $(dir $@) $(ECO_LOGS)
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(ECO_BUILD)/final/$(TOP).def $(PICTURE_LEFS) \
 	    --instances $(ECO_BUILD)/patch/added.txt --margin 8 --out $@ > $(ECO_LOGS)/eco_picture.log
+
+# whole global routes of the start and the ECO database with the route stage's settings, for their overflow; the
+# ECO stage's incremental route gives none, because a saved database holds no global routes
+eco-overflow: $(ECO_BUILD)/reports/overflow.rpt
+
+$(ECO_BUILD)/reports/overflow.rpt: $(ECO_BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).odb flow/route_overflow.tcl
+	mkdir -p $(dir $@) $(ECO_LOGS)
+	$(LAYOUT_ENV) CDFA_DB=$(BUILD)/final/$(TOP).odb CDFA_REPORT=$(ECO_BUILD)/reports/congestion_start.rpt \
+	    $(LAYOUT) flow/route_overflow.tcl > $(ECO_LOGS)/overflow_start.log 2>&1
+	$(LAYOUT_ENV) CDFA_DB=$(ECO_BUILD)/final/$(TOP).odb CDFA_REPORT=$(ECO_BUILD)/reports/congestion_eco.rpt \
+	    $(LAYOUT) flow/route_overflow.tcl > $(ECO_LOGS)/overflow_eco.log 2>&1
+	{ printf 'start: '; grep 'GRT-9010' $(ECO_LOGS)/overflow_start.log; \
+	  printf 'eco: '; grep 'GRT-9010' $(ECO_LOGS)/overflow_eco.log; } > $@
+	cat $@
