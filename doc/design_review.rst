@@ -223,3 +223,92 @@ verification plan.
      - A drain way never hits, so the row is read from the primary as a first touch,
        and a dirty victim waits for the drain.
      - Lane unit bench, phase same row draining
+
+LOAD answer
+-----------
+
+The change of release 1.3, in which a ``LOAD`` that finds an earlier command waiting on
+the core's side of the crossing completes with ``apb_pslverr`` (interface document,
+Registers), was read against the specification before the RTL patch was written, with
+the concrete cases of rows 29 to 34. The reading found no fault in the register block's
+logic. Rows 35 to 37 give what it found elsewhere. The register unit bench's cases are
+named as in its log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - A ``LOAD`` is written in the ``pclk`` cycle in which the waiting command's load
+       starts, or in which the APB copy of load held changes, and is dropped with
+       ``apb_pslverr`` low.
+     - None found
+     - The core decides take or reject in one ``clk`` cycle from ``load_valid`` alone
+       and returns the answer with the acknowledge, so the APB side never sees a
+       command that is neither taken nor rejected.
+     - Register unit bench, case a
+   * - 30
+     - A ``LOAD`` is written during a core reset, or in the first ``pclk`` cycle after
+       it, and waits for an acknowledge that never comes, or is answered from the reject
+       flag of a command before the reset.
+     - None found
+     - During the reset the write is refused at once, and the reset clears the request
+       on the APB side and the acknowledge on the core's side, so a write after it
+       starts a new round trip. The reject flag is written with every acknowledge.
+     - Register unit bench, case b; bench run core_reset
+   * - 31
+     - ``presetn`` is asserted in the middle of a rejected write, and the next ``LOAD``
+       after the APB reset is answered from the old acknowledge.
+     - None found
+     - The APB reset clears the request and the pin registers, and the core drops its
+       acknowledge once the request is low, before a new request can be raised.
+     - Register unit bench, case c; bench run apb_reset
+   * - 32
+     - A ``LOAD`` with ``apb_pstrb[0]`` clear raises a request or an error.
+     - None found
+     - Such a write completes after two wait states without error and sends nothing.
+     - Register unit bench, case d
+   * - 33
+     - Two ``LOAD`` writes follow each other with the slot free, and the second is
+       rejected, or taken twice, because the first one's acknowledge is still high.
+     - None found
+     - A new request is raised only after the synchronized acknowledge has fallen, and
+       the core answers it from ``load_valid`` in the cycle that it arrives.
+     - Register unit bench, case e; bench runs refresh, drain_race and first_touch
+   * - 34
+     - In the one cycle between two loads neither load active nor load held is shown,
+       and software that polls ``STATUS`` writes a third ``LOAD`` that is then rejected.
+     - Minor (release 1.2 only)
+     - Load held is now set from every command in ``load_valid`` that is not being
+       taken, so a command that waits behind a running load shows until its load starts,
+       and the load shows active from the next cycle. A command that arrives with no load
+       active shows neither for one ``clk`` cycle, as the register description states.
+     - Context store unit bench, case f (fails on release 1.2)
+   * - 35
+     - A driver that waits for load held to clear while it holds the replay stream back
+       deadlocks the block, since the held load waits for the encode that needs the
+       replay.
+     - Serious (documents)
+     - The retry rule says that software keeps feeding the replay stream and serving
+       the block while it waits to retry (interface document, Registers; integration
+       notes, Register interface).
+     - Bench run refresh, which releases the replay only after reading the decision
+   * - 36
+     - The register unit bench and the top-level ``refresh`` run expected the wait of
+       release 1.2, so they failed on the patched RTL.
+     - Moderate (bench)
+     - Both were brought to the behaviour of release 1.3, and every APB access of every
+       run is held to the wait-state table.
+     - Register unit bench; bench run refresh, which fails on release 1.2
+   * - 37
+     - The reject flag crosses to ``pclk`` without an enable of its own on the APB side.
+     - None found
+     - It is written only in the ``clk`` cycle of the acknowledge and read only while the
+       synchronized acknowledge is high, so it is stable when read. The crossing is
+       listed as qualified by the acknowledge's synchronizer.
+     - Sign-off crossing check of the ECO configuration

@@ -276,25 +276,34 @@ drop are given in the power-grid note (Power grid and static drop).
 Scan and test
 -------------
 
-Every flip-flop except the 20 synchronizer flops is a scan flop, 24,196 in all, on 16
-chains from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, so there are no
-lockup latches.
+Every flip-flop except the 20 synchronizer flops is a scan flop, 24,219 in all in
+release 1.3 and 24,218 in release 1.2, on 16 chains from ``scan_in[k]`` to
+``scan_out[k]``. No chain mixes clocks, so there are no lockup latches. The register
+that release 1.3 adds (``u_apb_regs.load_reject_c``) is clocked by ``clk``, so it sits
+on chain 3 behind ``u_apb_regs.load_ack_c``.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops a chain
-   * - 0 to 14
+     - Flops a chain, release 1.3
+     - Release 1.2
+   * - 0 to 2, 4 to 14
      - ``clk``
-     - 1,556 (even chains) or 1,555 (odd chains)
+     - 1,557
+     - 1,557
+   * - 3
+     - ``clk``
+     - 1,558
+     - 1,557
    * - 15
      - ``pclk``
      - 863
+     - 863
 
 To shift, ``scan_en`` and ``test_mode`` are held high and both clocks run at 100 MHz,
-so a load of the longest chain takes 1,556 cycles (15.56 us). Every clock gate has
+so a load of the longest chain takes 1,558 cycles (15.58 us). Every clock gate has
 ``scan_en`` as its test enable, so every gated register shifts. In mode func both pins
 are held low. ``test_mode`` is not read by the logic. It is constrained in each mode
 and kept for the chip's test controller.
@@ -302,8 +311,9 @@ and kept for the chip's test controller.
 The scan stage writes the chain list, in order from ``scan_in`` to ``scan_out``, to
 ``build/cdfa/scan/chains.txt``. ``make -f checks.mk check-chains`` traces every chain
 through the final netlist and holds it to that list (one clock a chain, every scan
-flop once, no synchronizer flop, no chain more than 10% over the even share of
-1,512 flops). It passed on the netlist that sign-off 4 judged. ``make scan_sim``
+flop once, no synchronizer flop, no chain more than 10% over the even share, 1,514
+flops in release 1.3). It passed on the final netlists of both releases (run record
+ECO 1). ``make scan_sim``
 shifts a pattern through every chain of that netlist in simulation, and
 ``make scan_sim_cut`` must fail on a chain cut in the middle.
 

@@ -330,6 +330,93 @@ frame 1 starts first, as it does in the run, the load of C2, which frame 1 takes
 primary, waits for the encode of frame 1. The bench could not read frame 1's decision
 meanwhile, so the run offers the replay of frame 1 together with frame 0's.
 
+Release 1.3 bench
+-----------------
+
+The bench of release 1.3 is the frozen bench with the changes of the ECO patch
+(``eco/cdfa.patch``), which make applies to a copy under ``build/cdfa-eco/src``
+together with the RTL change. The sections above describe the frozen bench. In release
+1.3 a ``LOAD`` that finds a command waiting on the core's side of the crossing completes
+with ``apb_pslverr`` (interface document, Registers), and the patch changes the benches
+as follows.
+
+The APB manager holds every access of every run to the wait-state table: two wait
+states for a read and a plain write, seven for ``SET_BASE`` and ``MAP``, and five for a
+``LOAD`` with ``apb_pstrb[0]`` set. A breach is reported in the cycle in which the limit
+is passed, because a write that waits on the core may never end, and each run prints the
+longest wait of each kind. The ``LOAD`` driver follows the retry rule. After
+``apb_pslverr`` it reads ``STATUS``, polls until bit 6 reads 0 if the core was in reset
+and until bit 5 reads 0 otherwise, and writes the command again. A command not taken
+after 40 rejected writes fails the run. The queued loads of ``refresh``, ``drain_race``
+and ``first_touch`` now meet rejections (2, 2 and 3 in the runs of the patched copy),
+and their burst checks judge the order as before.
+
+The ``refresh`` run no longer offers the replay ahead of the decisions, so the replay of
+frame F is released only after the bench has read frame F's decision. Once ``STATUS``
+shows the refresh target's load held, the run writes the ``LOAD`` of C0. The run fails
+if that write is taken at once, if no replay beat is taken while it waits for its retry,
+if it is taken before the save's 48 write responses, or if the two loads do not read 96
+bursts in the order written. On release 1.3 the write of C0 was rejected once and taken
+after the save with 80 replay beats taken meanwhile. On the RTL of release 1.2, with the
+same bench, the run fails. The third queued ``LOAD`` reached six wait states (it ended
+after 100), the ``LOAD`` of C0 breached the limit and never ended, and the watchdog
+expired with frame 1's decision unread and the replay stopped at beat 236 of 316.
+
+The register unit testbench drives its pins 1 ns after a ``pclk`` edge, because
+Verilator makes the delayed assignments of an initial block take effect at once and the
+pin registers raced them. A monitor at the pins holds every access to the table row that
+applies, including two wait states for a ``LOAD`` that finds the core in reset or has
+``apb_pstrb[0]`` clear. Its directed cases are those of the design review (LOAD answer),
+and the context store's unit testbench holds the sixth. Each prints its count of passed
+and failed checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus and check
+     - Checks passed on release 1.3
+   * - a
+     - Two ``LOAD`` writes back to back, the first command held 0 to 240 ``clk``
+       cycles so that its load starts around the second request's arrival and the APB
+       copy of load held changes during the second write, then the held load started
+       in the cycle before the arrival, in it and in the two after it, 20 times each.
+       A write is rejected exactly when a command waited at its arrival, and a rejected
+       one never loads.
+     - 2,812
+   * - b
+     - Over 11 phases of a core reset against ``pclk``: a ``LOAD`` during the reset
+       (``apb_pslverr``), in the first ``pclk`` cycle after ``rst_n`` rises, and after
+       ``STATUS`` shows the reset over (taken and loaded once). The waiting command is
+       dropped by the reset.
+     - 264
+   * - c
+     - ``presetn`` asserted in each of ``pclk`` cycles 1 to 8 of a rejected write. The
+       waiting command is kept and loads once, and the cut write never loads.
+     - 162
+   * - d
+     - ``LOAD`` with ``apb_pstrb`` 1110, 0000 and 0010, with the slot free and with a
+       command waiting. No error, no request reaches the core.
+     - 39
+   * - e
+     - Two ``LOAD`` writes back to back with the slot free at 14 hold lengths, then a
+       read of ``ID``. Both are taken and load in order.
+     - 140
+   * - f
+     - Context store: the cycles in which a command is in ``load_valid`` and neither
+       load active nor load held shows, exactly one for a command that arrives with no
+       load active and none for one that arrives during a load, over a sweep of arrival
+       cycles around a load's end.
+     - 36
+
+On the RTL of release 1.2 the register unit testbench fails cases a (508 failed) and b
+(21), and stops at its watchdog in case c, where a ``LOAD`` behind a command held
+without end waits with ``apb_pready`` low. Case f fails twice there. Each new check was
+also seen to fail on a scratch copy of the patched RTL with one fault planted: the
+reject flag stuck at 0, a request taken in the cycle in which the held load starts, a
+``LOAD`` not refused during a core reset, the waiting command cleared by an APB reset,
+``apb_pstrb[0]`` ignored, and the limits set one lower.
+
 Four-state runs
 ---------------
 
@@ -399,6 +486,15 @@ Design review coverage
      - ``core_reset``
    * - 21 core reset at minimum length with a command in the crossing
      - ``both_resets``
+   * - 29 to 34 LOAD answer cases
+     - Register unit testbench cases a to e, context store unit testbench case f
+       (release 1.3 bench)
+   * - 35 retry that holds the replay back
+     - ``refresh`` (release 1.3 bench)
+   * - 36 benches expecting the wait of release 1.2
+     - every run's wait-state limits (release 1.3 bench)
+   * - 37 reject flag crossing without an enable
+     - the sign-off command's crossing check of the ECO configuration
 
 Layout checks
 -------------
@@ -483,6 +579,28 @@ Known gaps
   ports of ``cdfa`` and is tested only in the histogram's unit testbench (Surviving
   mutants).
 - A load during an encode is checked only for the refresh target, not for the primary.
+- In release 1.3 the top-level bench holds each access to the limit of its kind, seven
+  wait states for every configuration write and five for every ``LOAD``. The shorter
+  rows of the table (no image transfer, a ``LOAD`` during a core reset) are applied only
+  by the register unit testbench, and the seven-wait row is reached at the top only in
+  ``both_resets``.
+- The register unit testbench's case a reads the crossing's own signals to place the
+  held load's start against the request's arrival, so it follows their names.
+- A ``LOAD`` written in the first ``pclk`` cycle after ``rst_n`` rises was taken in all
+  11 phases of case b, so the refusal that the specification allows there was never
+  seen. Which answer a ``LOAD`` with ``apb_pstrb[0]`` clear gets during a core reset is
+  not specified and not checked.
+- Two faults planted in scratch copies of the patched register block passed every
+  bench: ``pending`` without its ``answered`` term, and the APB side raising a load
+  request before its copy of the acknowledge has fallen. Whether either can change what
+  the ports show at other spacings of the accesses was not settled.
+- A core reset that kept the waiting command passed case b, because ``load_set`` resets
+  to 0 and the kept command looks like the next ``LOAD`` of set 0. The older reset loop of
+  the same testbench catches it.
+- In the ``refresh`` run the held load of frame 0's refresh target starts only after
+  frame 1's decision has been read and its replay released, on both releases. That is
+  why release 1.2 deadlocks once the replay is no longer offered ahead. Whether the
+  design must behave so was not traced.
 - A stop of the token stream is judged only after 1,000 cycles. Where the header eleven
   beats back is not yet known to be let through and a later header stands closer, the
   bench cannot tell which of them waits, so the count is then judged only at the held
