@@ -108,7 +108,7 @@ signoff: tech
 	$(MAKE) -k -j 2 signoff-frozen signoff-eco
 	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck bench-four-state equiv-final \
 	    scan_sim
-	$(MAKE) -k eco-checks eco-function eco-equiv eco-views eco-overflow
+	$(MAKE) -k eco-checks eco-function eco-equiv eco-views eco-overflow eco-bench-on-1.2
 
 # the frozen design and its ECO, run side by side; ECO_RECORD=--record renews the ECO's figures in the table
 signoff-frozen:

@@ -11,7 +11,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGS := $(ECO_BUILD)/logs
 
 .PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-final eco-checks eco-function eco-equiv eco-views \
-        eco-picture eco-route-check eco-overflow
+        eco-picture eco-route-check eco-overflow eco-bench-on-1.2
 
 # the patched copy, a whole tree so that its benches run as the frozen design's do
 eco-src: $(ECO_SRC)/patched
@@ -123,3 +123,18 @@ $(ECO_BUILD)/reports/overflow.rpt: $(ECO_BUILD)/final/$(TOP).odb $(BUILD)/final/
 	{ printf 'start: '; grep 'GRT-9010' $(ECO_LOGS)/overflow_start.log; \
 	  printf 'eco: '; grep 'GRT-9010' $(ECO_LOGS)/overflow_eco.log; } > $@
 	cat $@
+
+# the release 1.3 bench on the frozen RTL of release 1.2: its refresh run must fail at the wait limit of a LOAD
+ECO_OLD_SRC := $(ECO_BUILD)/bench-on-release-1.2
+
+eco-bench-on-1.2: $(ECO_SRC)/patched
+	rm -rf $(ECO_OLD_SRC)
+	mkdir -p $(ECO_OLD_SRC) $(ECO_LOGS)
+	cp -r $(ECO_TREE) $(ECO_OLD_SRC)/
+	rm -rf $(ECO_OLD_SRC)/tb
+	cp -r $(ECO_SRC)/tb $(ECO_OLD_SRC)/
+	$(MAKE) -C $(ECO_OLD_SRC) build/bench-run/cdfa_tb THREADS=$(THREADS) > $(ECO_LOGS)/bench_on_1.2_build.log 2>&1
+	cd $(ECO_OLD_SRC) && { build/bench-run/cdfa_tb +test=refresh > refresh.log 2>&1; true; }
+	grep -E 'BENCH ERROR|BENCH (PASS|FAIL)' $(ECO_OLD_SRC)/refresh.log | head -5
+	grep -q '^BENCH FAIL' $(ECO_OLD_SRC)/refresh.log
+	grep -q 'BENCH ERROR apb: LOAD write of set [0-3] has reached wait state 6' $(ECO_OLD_SRC)/refresh.log
