@@ -85,8 +85,7 @@ early: $(BUILD)/place/$(TOP).odb
 # netlist with the RTL
 ci:
 	python3 model/test_model.py
-	$(MAKE) unit bench-four-state
-	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) -j 2 -O ci-function ci-eco-function
 	$(MAKE) place check test early
 	$(MAKE) final
 	$(MAKE) $(VIEWS)/$(TOP)_func_slow.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef
@@ -94,8 +93,16 @@ ci:
 	python3 scripts/check_route.py --timing $(BUILD)/reports/eco.rpt --drc $(BUILD)/reports/eco_drc.rpt
 	$(MAKE) equiv-final
 	$(MAKE) eco-route-check
-	signoff run signoff/cdfa_eco.toml --only lock,design,bench --out build/ci/eco-function
 	$(MAKE) eco-equiv
+
+# the function checks of both releases side by side, since the ECO's bench needs only the patched copy
+.PHONY: ci-function ci-eco-function
+ci-function:
+	$(MAKE) unit bench-four-state
+	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-eco-function: eco-src
+	signoff run signoff/cdfa_eco.toml --only lock,design,bench --out build/ci/eco-function
 
 # whole sign-off of the level, then the project's own checks on the same layout
 SIGNOFF_ARGS ?= -j 4
@@ -110,7 +117,8 @@ signoff: tech
 	    scan_sim
 	$(MAKE) -k eco-checks eco-function eco-equiv eco-views eco-overflow eco-bench-on-1.2
 
-# the frozen design and its ECO, run side by side; ECO_RECORD=--record renews the ECO's figures in the table
+# the frozen design and its ECO, run side by side; ECO_RECORD=--record renews the ECO's figures in the table,
+# in make signoff only, since the sign-off command compares with the table at a release and refuses to write it
 signoff-frozen:
 	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS)
 

@@ -5,13 +5,17 @@ Narcissus-CDFA is delivered as one hardened block, ``cdfa``, for each of the
 transcoder's eight encoder pipelines. It uses metal up to M7 only, takes its supplies
 at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for scan. The
 ports and registers are specified in the interface document, and the floorplan,
-clocking and resets in the specification. The figures here come from layout l5e, which
-is layout l5 of run record Route 4 with the ECO stage that buffers the output ports
-(run record Views model), and from sign-off 6, the whole run of the sign-off command on
-it, which ended in ``SIGNOFF PASS`` (run record Sign-off 6). Release 1.1 is that layout:
-its release run, from a clean checkout of commit ``164ef61``, ended in ``SIGNOFF PASS``
-under the release bars with the same figures (run record Release 2). Release 1.0 was
-made on l5, whose timing, drop and power figures l5e repeats.
+clocking and resets in the specification.
+
+These notes describe release 1.3, which is release 1.2 with one functional ECO: a
+``LOAD`` that finds an earlier command waiting on the core's side of the load crossing
+completes with ``apb_pslverr`` instead of holding the bus (Register interface). The ECO
+added 13 gates and one register to release 1.2's routed database and moved no cell, so
+the outline, pins, grid and clock tree are those of release 1.2, and every figure below
+holds for both releases unless it names one (run records ECO 1 and Release 4). Release
+1.2 is layout l5e, layout l5 of run record Route 4 with the ECO stage that buffers the
+output ports (run record Views model), signed off by sign-off 6 and by the release runs
+of releases 1.1 and 1.2 (run records Release 2 and Release 3).
 
 Outline and keep-out
 --------------------
@@ -320,8 +324,10 @@ shifts a pattern through every chain of that netlist in simulation, and
 Hand-off views
 --------------
 
-``make views`` builds the views under ``build/cdfa/views`` from the final database.
-None of them is committed.
+The views of release 1.3 are built from the ECO's routed database by ``make eco-views``,
+under ``build/cdfa-eco/views``, and only they belong to release 1.3. ``make views``
+builds those of release 1.2 under ``build/cdfa/views`` from the frozen design's final
+database. Both sets have the same files. None of them is committed.
 
 .. list-table::
    :header-rows: 1
