@@ -36,3 +36,5 @@ route-5-vertical-m3m5m7-gr,-0.094,-11804.5,-0.014,620,,
 route-5-both-gr,-0.049,-5284.4,-0.016,417,,
 route-5-store-regions-place,-1.931,-3347449.8,0.009,,,88404
 release-3,0.030,0.0,0.006,1402,0,89072
+eco-1,0.030,0.0,0.006,,0,89073
+release-4,0.030,0.0,0.006,,0,89073
