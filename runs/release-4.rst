@@ -89,12 +89,26 @@ those of release 3 and sign-off 6 byte for byte. The ECO's routed DEF
 run judged. The GDS files (``ba8469eb3141c1fd...`` and ``5673c046bbba55c2...``) were not
 compared with earlier ones.
 
-After the verdicts the project's own checks on release 1.2's database passed: the views
-(each of the six hand-off SDCs read alone), floorplan, Vt mix (7.8% SLVT synthesized,
-11.5% placed), grid share, GDS layers, scan chains, port clocks (``misses 0``),
+After the verdicts the project's own checks all passed, and ``make release`` ended with
+exit status 0 at 22:25 UTC, 3 hours 8 minutes after it started. On release 1.2's
+database: the hand-off views (each of the six SDCs read alone, the model within 4.4 ps
+of the netlist), floorplan, Vt mix (7.8% SLVT synthesized, 11.5% placed), grid share,
+GDS layers, scan chains (24,218 flops, longest 1,557), port clocks (``misses 0``),
 four-state reset (``XCHECK PASS``), the twelve top-level runs in the four-state
-simulator (12 passed), and equivalence (both proofs ``EQUIVALENT``). The scan shift and
-the ECO's own checks were still running when this record was first written.
+simulator (12 passed), equivalence (both proofs ``EQUIVALENT``) and the scan shift of
+all 16 chains. On the ECO's database: Vt mix (9.5% of the patched synthesis, 18.0% of
+the routed cells), grid share, GDS layers, scan chains (24,219 flops, longest 1,558),
+port clocks (``misses 0``), the scan shift, the patched copy's unit testbenches (register
+cases a to e and context store case f with 0 failed), its twelve four-state runs and
+reset check, both proofs (``EQUIVALENT`` in 42 s and 6 s), the hand-off views of release
+1.3 (each SDC read alone, the model within 4.4 ps of the netlist), the whole global
+routes (1,585 and 1,680 tracks), and the release 1.3 bench's ``refresh`` run on release
+1.2's RTL, which failed as it must::
+
+    BENCH ERROR apb: LOAD write of set 2 has reached wait state 6, beyond the limit of 5
+    BENCH ERROR apb: LOAD write of set 0 has reached wait state 6, beyond the limit of 5
+    BENCH ERROR: watchdog expired (40 bytes of 53 and 39 of 52, 1 frames checked, token beat 300, replay beat 236)
+    BENCH FAIL
 
 CI (``.ci/run`` with an empty ``HOME``) passed from a fresh clone of the same commit in
 26 minutes 22 seconds, started beside this run.
