@@ -85,45 +85,34 @@ early: $(BUILD)/place/$(TOP).odb
 # netlist with the RTL
 ci:
 	python3 model/test_model.py
-	$(MAKE) -j 2 -O ci-function ci-eco-function
+	$(MAKE) ci-function
 	$(MAKE) place check test early
 	$(MAKE) final
 	$(MAKE) $(VIEWS)/$(TOP)_func_slow.sdc $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_slow.spef
 	$(MAKE) test-checks
 	python3 scripts/check_route.py --timing $(BUILD)/reports/eco.rpt --drc $(BUILD)/reports/eco_drc.rpt
 	$(MAKE) equiv-final
-	$(MAKE) eco-route-check
-	$(MAKE) eco-equiv
 
-# the function checks of both releases side by side, since the ECO's bench needs only the patched copy
-.PHONY: ci-function ci-eco-function
+.PHONY: ci-function
 ci-function:
 	$(MAKE) unit bench-four-state
 	signoff run signoff/cdfa.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-ci-eco-function: eco-src
-	signoff run signoff/cdfa_eco.toml --only lock,design,bench --out build/ci/eco-function
-
-# whole sign-off of the level, then the project's own checks on the same layout
+# whole sign-off of the level, then the project's own checks on the same layout; RECORD=--record renews the
+# figures in runs/signoff.csv, outside a release, since the sign-off command compares with the table at a
+# release and refuses to write it
 SIGNOFF_ARGS ?= -j 4
 
-.PHONY: signoff signoff-frozen signoff-eco
+.PHONY: signoff signoff-run
 signoff: tech
 	$(MAKE) final gds power_sources
 	tail -n +2 signoff/cdfa.power.toml | diff - $(BUILD)/final/power_sources.toml
-	$(MAKE) eco-final
-	$(MAKE) -k -j 2 signoff-frozen signoff-eco
+	$(MAKE) signoff-run
 	$(MAKE) -k views check check-vt check-grid check-gds check-chains check-clocks xcheck bench-four-state equiv-final \
 	    scan_sim
-	$(MAKE) -k eco-checks eco-function eco-equiv eco-views eco-overflow eco-bench-on-1.2
 
-# the frozen design and its ECO, run side by side; ECO_RECORD=--record renews the ECO's figures in the table,
-# in make signoff only, since the sign-off command compares with the table at a release and refuses to write it
-signoff-frozen:
-	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS)
-
-signoff-eco:
-	signoff run signoff/cdfa_eco.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS) $(ECO_RECORD)
+signoff-run:
+	signoff run signoff/cdfa.toml $(SIGNOFF_ARGS) $(RELEASE_ARGS) $(RECORD)
 
 # a release: the same whole run under the release bars, where no item may stand open
 .PHONY: release
@@ -170,4 +159,3 @@ unit: unit-lane unit-histogram unit-context-store unit-cost-engine unit-apb-regs
 include checks.mk
 include flow/backend.mk
 include flow/views.mk
-include flow/eco.mk

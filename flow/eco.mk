@@ -1,3 +1,5 @@
+# Runs at commit ad15fa7, whose Makefile includes it. Since then rtl/ and tb/ hold the patched design and
+# the Makefile does not include this file; it stays as the record of how release 1.3 was made.
 # Functional ECO of release 1.3 on release 1.2's routed database. The frozen design's sources stay as they are;
 # the patch in eco/ is applied to a copy, whose RTL is synthesized and whose changed cones go into the database.
 ECO_BUILD ?= build/cdfa-eco

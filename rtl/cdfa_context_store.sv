@@ -422,7 +422,7 @@ module cdfa_context_store #(
       ld_start <= load_take;
       load_done <= load_finish;
       load_error <= load_finish & load_fault;
-      load_held <= load_valid & load_hold[load_set];
+      load_held <= load_valid & ~load_take;
       if (load_take) begin
         load_active <= 1'b1;
         load_store <= load_set;

@@ -123,6 +123,11 @@ reason = "configuration image and load set, held by the apb side from request to
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_apb_regs.load_reject_c"]
+reason = "the core's answer to a load request, set with the acknowledge and unchanged until the next request, read by the apb side only while its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_apb_regs.snap_*"]
 reason = "status snapshot, held by the core from request to acknowledge and taken by the apb side on the synchronized request"
 

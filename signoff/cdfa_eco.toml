@@ -1,3 +1,4 @@
+# Runs at commit ad15fa7 (make signoff-eco there); since then the Makefile signs off signoff/cdfa.toml only.
 include = ["signoff/cdfa.limits.toml", "signoff/cdfa.power.toml"]
 design = "eco/design.json"
 # the timing audit of the routed block ran past the default time-outs (sign-off 3)

@@ -278,14 +278,12 @@ module cdfa_tb;
   int intake_low_cycles = 0;
   int intake_stop_frames [$];
 
-  // replay offered this many frames ahead of the decisions read
-  int replay_ahead = 0;
-
   // LOAD writes back to back, in the run's own order or else the case's
   bit queued_loads = 1'b0;
   int queued_sets [$];
   int reloaded_set = -1;
   int encode_follow_set = -1;
+  int load_rejections = 0;
 
   always #(period_ns / 2.0) clk = ~clk;
 
@@ -442,20 +440,40 @@ module cdfa_tb;
     write_register(REG_IRQ_ENABLE, 32'h1);
   endtask
 
-  // retries while the core still reports its reset
-  task automatic issue_load(input int set, output bit accepted);
+  task automatic wait_status_clear(input int index, output bit cleared);
+    logic [31:0] status;
+    cleared = 1'b0;
+    for (int poll = 0; poll < 10000 && !cleared; poll++) begin
+      read_register(REG_STATUS, status);
+      cleared = !status[index];
+    end
+  endtask
+
+  // A LOAD that ends with pslverr was dropped. The write is repeated after the core reset
+  // when STATUS shows one, and otherwise once load held reads 0.
+  task automatic issue_load(input int set, output bit accepted, output int rejected);
     logic [31:0] data;
+    logic [31:0] status;
     logic slverr;
+    bit cleared;
     accepted = 1'b0;
-    for (int attempt = 0; attempt < 40 && !accepted; attempt++) begin
+    rejected = 0;
+    cleared = 1'b1;
+    while (!accepted && cleared && rejected < 40) begin
       u_apb.access(1'b1, REG_LOAD, 32'(set), data, slverr);
-      if (!slverr)
+      if (!slverr) begin
         accepted = 1'b1;
-      else
-        pclocks(8);
+      end else begin
+        rejected++;
+        load_rejections++;
+        read_register(REG_STATUS, status);
+        wait_status_clear(status[6] ? 6 : 5, cleared);
+        if (!cleared)
+          fail($sformatf("LOAD of set %0d rejected and STATUS bit %0d never read 0", set, status[6] ? 6 : 5));
+      end
     end
     if (!accepted)
-      fail($sformatf("LOAD of set %0d refused with pslverr 40 times", set));
+      fail($sformatf("LOAD of set %0d not taken after %0d rejected writes", set, rejected));
   endtask
 
   task automatic wait_load(input int set, input bit expect_error);
@@ -480,8 +498,9 @@ module cdfa_tb;
 
   task automatic run_loads();
     bit accepted;
+    int rejected;
     for (int i = 0; i < load_count; i++) begin
-      issue_load(int'(load_list[i][1:0]), accepted);
+      issue_load(int'(load_list[i][1:0]), accepted, rejected);
       if (accepted)
         wait_load(int'(load_list[i][1:0]), 1'b0);
     end
@@ -530,9 +549,11 @@ module cdfa_tb;
     return text;
   endfunction
 
-  // every LOAD written at once, each write waiting while another load is held
+  // every LOAD written at once, a rejected one written again once load held reads 0
   task automatic run_queued_loads();
     bit accepted;
+    int rejected;
+    int rejected_total;
     bit finished;
     bit seen_loaded;
     bit seen_cleared;
@@ -545,11 +566,15 @@ module cdfa_tb;
       for (int i = 0; i < load_count; i++)
         order.push_back(int'(load_list[i][1:0]));
     sets = '0;
+    rejected_total = 0;
     u_memory.mark();
     foreach (order[i]) begin
-      issue_load(order[i], accepted);
+      issue_load(order[i], accepted, rejected);
+      rejected_total += rejected;
       sets[order[i]] = 1'b1;
     end
+    $display("%t %0d LOADs written back to back, %0d writes rejected and repeated", $realtime, order.size(),
+             rejected_total);
 
     // STATUS can show no load for a moment between two queued loads, so the queue counts
     // as finished only once every burst has been asked for. A load of a set that is
@@ -584,8 +609,9 @@ module cdfa_tb;
   task automatic error_load();
     logic [31:0] data;
     bit accepted;
+    int rejected;
     u_memory.read_error_sets = 4'b1000;
-    issue_load(3, accepted);
+    issue_load(3, accepted, rejected);
     if (accepted)
       wait_load(3, 1'b1);
     u_memory.read_error_sets = 4'b0000;
@@ -685,6 +711,7 @@ module cdfa_tb;
     logic [31:0] status;
     longint write_cycle;
     bit accepted;
+    int rejected;
     bit held_seen;
     while (u_replay.frames_done < frame && !checker_abort)
       clocks(16);
@@ -695,7 +722,7 @@ module cdfa_tb;
     write_cycle = clk_cycle;
     release_on_irq_frames = frame + 1;
     release_on_irq = 1'b1;
-    issue_load(0, accepted);
+    issue_load(0, accepted, rejected);
     held_seen = 1'b0;
     for (int poll = 0; poll < 6; poll++) begin
       read_register(REG_STATUS, status);
@@ -723,31 +750,49 @@ module cdfa_tb;
   endtask
 
   // A LOAD of the refresh target while its frame encodes must wait until the save ends. A
-  // second LOAD written behind it must wait until that load has started.
+  // second LOAD written while it is held is rejected, and its retry can be taken only
+  // once the held load has started, so after the save.
   task automatic load_during_encode(input int frame);
     int target;
     int saves_before;
     int responses_before;
     int responses;
+    int replay_before;
     bit accepted;
+    bit held;
+    int rejected;
+    logic [31:0] status;
     int order [$];
     target_load_running = 1'b1;
     target = int'(frame_list[frame][164:163]);
     saves_before = u_memory.aw_count;
     responses_before = u_memory.b_count;
     u_memory.mark();
-    issue_load(target, accepted);
+    issue_load(target, accepted, rejected);
     order.push_back(target);
     if (encode_follow_set >= 0) begin
-      issue_load(encode_follow_set, accepted);
+      held = 1'b0;
+      for (int poll = 0; poll < 100 && !held; poll++) begin
+        read_register(REG_STATUS, status);
+        held = status[5];
+      end
+      if (!held)
+        fail($sformatf("STATUS 0x%08h never showed the load of target C%0d held", status, target));
+      replay_before = u_replay.position;
+      issue_load(encode_follow_set, accepted, rejected);
       order.push_back(encode_follow_set);
       responses = u_memory.b_count - responses_before;
+      if (rejected == 0)
+        fail($sformatf("LOAD of C%0d written while the load of target C%0d was held was taken at once",
+                       encode_follow_set, target));
+      if (u_replay.position == replay_before)
+        fail($sformatf("no replay beat was taken while the LOAD of C%0d waited for its retry", encode_follow_set));
       if (responses < 48)
-        fail($sformatf("LOAD of C%0d behind the held load of target C%0d completed with %0d of the 48 save responses in",
+        fail($sformatf("LOAD of C%0d behind the held load of target C%0d taken with %0d of the 48 save responses in",
                        encode_follow_set, target, responses));
       else
-        $display("%t LOAD of C%0d behind the held load of target C%0d completed after the save's %0d responses",
-                 $realtime, encode_follow_set, target, responses);
+        $display("%t LOAD of C%0d behind the held load of target C%0d taken after %0d rejected writes and the save's %0d responses, %0d replay beats meanwhile",
+                 $realtime, encode_follow_set, target, rejected, responses, u_replay.position - replay_before);
     end
     while (!(u_memory.ar_since_mark > 0 || checker_abort))
       @(posedge clk);
@@ -868,8 +913,8 @@ module cdfa_tb;
       foreach (intake_hold_frames[i])
         if (intake_hold_frames[i] == frame)
           check_intake_capacity(frame + 3);
-      if (u_replay.release_frames < frame + 1 + replay_ahead)
-        u_replay.release_frames = frame + 1 + replay_ahead;
+      if (u_replay.release_frames < frame + 1)
+        u_replay.release_frames = frame + 1;
       if (target_load_test && !target_load_done && frame_list[frame][162] && frame_list[frame][164:163] != 0) begin
         target_load_done = 1'b1;
         fork
@@ -1127,6 +1172,7 @@ module cdfa_tb;
 
   task automatic run_core_reset();
     bit accepted;
+    int rejected;
     logic [31:0] data;
     case_name = "reset";
     load_case(case_name);
@@ -1154,7 +1200,7 @@ module cdfa_tb;
     $display("%t STATUS 0x%08h in the first pclk cycle after the core reset", $realtime, data);
 
     // a core reset during the first load burst
-    issue_load(int'(load_list[0][1:0]), accepted);
+    issue_load(int'(load_list[0][1:0]), accepted, rejected);
     while (!(u_memory.r_beats > 0 && u_memory.r_beats % 16 == 5))
       @(posedge clk);
     $display("%t core reset during an AXI read burst (%0d beats returned)", $realtime, u_memory.r_beats);
@@ -1373,7 +1419,6 @@ module cdfa_tb;
     queued_loads = 1'b1;
     target_load_test = 1'b1;
     encode_follow_set = 0;
-    replay_ahead = 1;
     u_bytes.ready_percent = 60;
     run_case(1'b0);
   endtask
@@ -1430,6 +1475,7 @@ module cdfa_tb;
         $display("%t BENCH ERROR: watchdog expired (%0d bytes of %0d and %0d of %0d, %0d frames checked, token beat %0d, replay beat %0d)",
                  $realtime, u_bytes.position[0], u_bytes.expected_count(0), u_bytes.position[1],
                  u_bytes.expected_count(1), frames_checked, u_tokens.position, u_replay.position);
+        u_apb.summary();
         $display("BENCH FAIL");
         $finish;
       end
@@ -1468,6 +1514,8 @@ module cdfa_tb;
     endcase
 
     $display("%t %0d stops of the token stream judged", $realtime, intake_stop_frames.size());
+    $display("%t %0d LOAD writes rejected and repeated", $realtime, load_rejections);
+    u_apb.summary();
     errors += u_apb.errors + u_memory.errors + u_bytes.errors + u_reset_checker.errors;
     $display("%t %0d cycles, %0d errors", $realtime, clk_cycle, errors);
     $display("FIGURE cycles %0d", clk_cycle);

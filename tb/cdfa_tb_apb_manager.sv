@@ -13,11 +13,19 @@ module cdfa_tb_apb_manager (
   input  logic        apb_pslverr
 );
 
+  // longest wait of each access, in wait states
+  localparam int READ_WAITS = 2;
+  localparam int WRITE_WAITS = 2;
+  localparam int CONFIG_WAITS = 7;
+  localparam int LOAD_WAITS = 5;
+
   int timeout_cycles = 200000;
   int errors = 0;
   int accesses = 0;
   int next_ticket = 0;
   int serving = 0;
+  int longest_wait [4] = '{0, 0, 0, 0};
+  int breaches = 0;
 
   initial begin
     apb_psel = 1'b0;
@@ -47,10 +55,40 @@ module cdfa_tb_apb_manager (
     serving++;
   endtask
 
+  // read, plain write, SET_BASE or MAP, LOAD
+  function automatic int access_kind(input bit write, input logic [11:0] address, input logic [3:0] strobe);
+    if (!write)
+      return 0;
+    if (address[11:2] == 10'h004 && strobe[0])
+      return 3;
+    if (address[11:4] == 8'h03 || address[11:6] == 6'h01)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic int wait_limit(input int kind);
+    case (kind)
+      0: return READ_WAITS;
+      2: return CONFIG_WAITS;
+      3: return LOAD_WAITS;
+      default: return WRITE_WAITS;
+    endcase
+  endfunction
+
+  function automatic string describe(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if (!write)
+      return $sformatf("read of 0x%03h", address);
+    if (address[11:2] == 10'h004)
+      return $sformatf("LOAD write of set %0d", data[1:0]);
+    return $sformatf("write of 0x%08h to 0x%03h", data, address);
+  endfunction
+
   // drives 1 ns after a pclk edge and samples pready at the falling edge
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] rdata, output logic slverr);
-    int waited;
+    int waits;
+    int kind;
+    int limit;
     bit finished;
     acquire();
     @(posedge pclk);
@@ -61,31 +99,51 @@ module cdfa_tb_apb_manager (
     apb_paddr = address;
     apb_pwdata = write ? data : 32'h0;
     apb_pstrb = write ? 4'hF : 4'h0;
+    kind = access_kind(write, address, apb_pstrb);
+    limit = wait_limit(kind);
     @(posedge pclk);
     #1.0;
     apb_penable = 1'b1;
-    waited = 0;
+    waits = 0;
     finished = 1'b0;
     rdata = 32'h0;
     slverr = 1'b0;
-    while (!finished && waited < timeout_cycles) begin
+
+    // A breach is reported when it happens, because an access that waits on the core may
+    // never end once the bench itself waits on the bus.
+    while (!finished && waits < timeout_cycles) begin
       @(negedge pclk);
       if (apb_pready) begin
         rdata = apb_prdata;
         slverr = apb_pslverr;
         finished = 1'b1;
+      end else begin
+        waits++;
+        if (waits == limit + 1) begin
+          breaches++;
+          report($sformatf("%s has reached wait state %0d, beyond the limit of %0d", describe(write, address, data),
+                           waits, limit));
+        end
       end
       @(posedge pclk);
       #1.0;
-      waited++;
     end
     if (!finished)
-      report($sformatf("access to 0x%03h not completed after %0d pclk cycles", address, waited));
+      report($sformatf("%s not completed after %0d pclk cycles", describe(write, address, data), waits));
+    else if (waits > limit)
+      $display("%t apb: %s completed after %0d wait states", $realtime, describe(write, address, data), waits);
+    if (waits > longest_wait[kind])
+      longest_wait[kind] = waits;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     accesses++;
     release_bus();
+  endtask
+
+  task automatic summary();
+    $display("%t apb: %0d accesses, longest wait states: read %0d, write %0d, SET_BASE or MAP %0d, LOAD %0d, %0d over the limit",
+             $realtime, accesses, longest_wait[0], longest_wait[1], longest_wait[2], longest_wait[3], breaches);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);

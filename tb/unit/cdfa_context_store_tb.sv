@@ -310,6 +310,55 @@ module cdfa_context_store_tb;
     end
   end
 
+  // A command shows as neither active nor held only in its first cycle, and only when no
+  // load was active then. In its last cycle the store takes it, and the load shows active
+  // in the next.
+  int  gap_passed = 0;
+  int  gap_failed = 0;
+  int  gap_commands = 0;
+  int  gap_cycles = 0;
+  bit  command_open = 1'b0;
+  bit  active_at_arrival;
+  bit  start_due = 1'b0;
+  int  gaps_seen = 0;
+
+  always @(posedge clk) begin
+    if (start_due) begin
+      if (load_active) begin
+        gap_passed++;
+      end else begin
+        gap_failed++;
+        $error("load not active in the cycle after the store took it");
+      end
+    end
+    start_due = 1'b0;
+    if (rst || !load_valid) begin
+      command_open = 1'b0;
+    end else begin
+      if (!command_open) begin
+        command_open = 1'b1;
+        active_at_arrival = load_active;
+        gap_cycles = 0;
+      end
+      if (!load_active && !load_held) begin
+        gap_cycles++;
+      end
+      if (load_ready) begin
+        gap_commands++;
+        gaps_seen += gap_cycles;
+        if (gap_cycles == (active_at_arrival ? 0 : 1)) begin
+          gap_passed++;
+        end else begin
+          gap_failed++;
+          $error("command %0d: %0d cycles with neither load active nor load held, arrived %0s a load ran",
+                 gap_commands, gap_cycles, active_at_arrival ? "while" : "when no");
+        end
+        command_open = 1'b0;
+        start_due = 1'b1;
+      end
+    end
+  end
+
   // reference of the candidate sets as the lanes see them
   logic [255:0] reference [4][768];
 
@@ -351,6 +400,44 @@ module cdfa_context_store_tb;
       check(store_rows[set][row] === memory[((MEMORY_BASE + SET_STRIDE * 32'(set)) >> 5) + 32'(row)],
             $sformatf("load %0d: row %0d", set, row));
     end
+  endtask
+
+  // raises load_valid at a falling edge and returns once the store has taken the command
+  task automatic issue_command(input int set);
+    load_valid <= 1'b1;
+    load_set <= 2'(set);
+    forever begin
+      #0.1;
+      if (load_ready) break;
+      @(negedge clk);
+    end
+    @(negedge clk);
+    load_valid <= 1'b0;
+  endtask
+
+  task automatic wait_load_done();
+    do begin
+      @(negedge clk);
+    end while (!load_done);
+  endtask
+
+  // a second command arriving during a load, in the cycle of its finish and in each of the
+  // four cycles after it
+  task automatic load_gap_sweep();
+    for (int offset = -2; offset <= 3; offset++) begin
+      issue_command(1);
+      if (offset == -2) begin
+        repeat (100) @(negedge clk);
+      end else begin
+        do begin
+          @(negedge clk);
+        end while (!dut.load_finish);
+        repeat (offset + 1) @(negedge clk);
+      end
+      issue_command(2);
+      wait_load_done();
+    end
+    @(negedge clk);
   endtask
 
   task automatic lane_request(input int lane, input int row, input bit target, input bit write, input logic [255:0] wdata);
@@ -412,6 +499,9 @@ module cdfa_context_store_tb;
     check(loaded == 4'b1111, "loaded bits after four loads");
     check(max_outstanding > 1, $sformatf("read bursts outstanding at most %0d", max_outstanding));
     $display("loads: four sets, %0d read bursts outstanding at most", max_outstanding);
+
+    // f: the cycle between two loads
+    load_gap_sweep();
 
     // load with SLVERR in its 30th burst
     read_fault_burst = read_bursts_seen + 29;
@@ -540,6 +630,9 @@ module cdfa_context_store_tb;
     end
 
     $display("response hold: %0d changes without a response", hold_faults);
+    $display("load gap: %0d commands, %0d cycles with neither load active nor load held", gap_commands, gaps_seen);
+    $display("CASE f: %0d passed, %0d failed", gap_passed, gap_failed);
+    errors += gap_failed;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
