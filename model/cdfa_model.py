@@ -113,7 +113,7 @@ class Config:
     def write(self, address, data):
         address &= 0xFFC
         if REG_SET_BASE <= address < REG_SET_BASE + 4 * SETS:
-            self.set_base[(address - REG_SET_BASE) // 4] = data & 0xFFFF_FFE0
+            self.set_base[(address - REG_SET_BASE) // 4] = data & 0xFFFF_FE00
         elif REG_MAP <= address < REG_MAP + 64:
             entry = (address - REG_MAP) // 4
             self.map_base[entry] = data & 0x3FF

@@ -171,12 +171,13 @@ module cdfa_apb_regs #(
   // configuration registers and image transfer, apb side
 
   logic [15:0][23:0] map_field;
-  logic [3:0][26:0]  base_field;
+  logic [3:0][22:0]  base_field;
   logic [31:0]       map_merged;
   logic [31:0]       base_merged;
   logic [31:0]       map_read;
   logic [31:0]       base_read;
   logic              image_pending;
+  logic              image_owed;
   logic              image_req;
   logic              image_ack_p;
   logic              image_busy;
@@ -184,14 +185,14 @@ module cdfa_apb_regs #(
   logic              image_start;
 
   assign map_read = {3'b000, map_field[map_index][23:19], 3'b000, map_field[map_index][18:10], 2'b00, map_field[map_index][9:0]};
-  assign base_read = {base_field[base_index], 5'b00000};
+  assign base_read = {base_field[base_index], 9'h000};
   assign map_merged = (map_read & ~byte_mask) | (pwdata_q & byte_mask);
   assign base_merged = (base_read & ~byte_mask) | (pwdata_q & byte_mask);
 
   // a configuration write waits while the core takes the image
   assign image_busy = image_req | image_ack_p;
   assign config_write = write_access & hit_config & ~image_busy;
-  assign image_start = image_pending & ~image_busy & ~idle_p & ~config_write;
+  assign image_start = (image_pending | image_owed) & ~image_busy & ~idle_p & ~config_write;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
@@ -202,22 +203,30 @@ module cdfa_apb_regs #(
         map_field[map_index] <= {map_merged[28:24], map_merged[20:12], map_merged[9:0]};
       end
       if (hit_set_base) begin
-        base_field[base_index] <= base_merged[31:5];
+        base_field[base_index] <= base_merged[31:9];
       end
     end
   end
 
-  // A core reset always leaves an image to send, also when the apb domain was reset
-  // with it, so that the core never starts without one.
+  // A configuration write leaves an image to send, which an apb reset cancels, since the
+  // core keeps its image until the next configuration write. A core reset leaves an image
+  // owed, which no apb reset cancels, whichever of the two resets ends first, so that the
+  // core never starts without one.
   always_ff @(posedge pclk) begin
-    if (core_reset_p) begin
-      image_pending <= 1'b1;
-    end else if (prst) begin
+    if (prst) begin
       image_pending <= 1'b0;
     end else if (config_write) begin
       image_pending <= 1'b1;
     end else if (image_start) begin
       image_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (core_reset_p) begin
+      image_owed <= 1'b1;
+    end else if (image_start) begin
+      image_owed <= 1'b0;
     end
   end
 
@@ -574,7 +583,7 @@ module cdfa_apb_regs #(
         cfg_map[t] <= {3'b000, map_field[t][23:19], 3'b000, map_field[t][18:10], 2'b00, map_field[t][9:0]};
       end
       for (int k = 0; k < 4; k++) begin
-        cfg_set_base[k] <= {base_field[k], 5'b00000};
+        cfg_set_base[k] <= {base_field[k], 9'h000};
       end
     end
   end
@@ -730,23 +739,12 @@ module cdfa_apb_regs #(
     end
   end
 
-  // held data for the apb side, stable from the request until the acknowledge
+  // Held data for the apb side, stable from the request until the acknowledge. They have
+  // no reset: the apb side can still take them for up to two pclk cycles after a core
+  // reset has cleared status_req_c, and the first snapshot after the reset carries the
+  // cleared status.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snap_status <= '0;
-      snap_events <= '0;
-      snap_errors <= '0;
-      snap_primary <= '0;
-      snap_refresh <= 1'b0;
-      snap_target <= '0;
-      snap_token_error <= 1'b0;
-      snap_header_error <= 1'b0;
-      snap_frame <= '0;
-      snap_totals <= '0;
-      snap_sweep_cycles <= '0;
-      snap_sweep_latency <= '0;
-      snap_decision_cycles <= '0;
-    end else if (status_snap) begin
+    if (status_snap) begin
       snap_status <= status_now;
       snap_events <= event_held;
       snap_errors <= error_held;

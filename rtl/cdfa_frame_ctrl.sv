@@ -352,7 +352,7 @@ module cdfa_frame_ctrl (
       target_invalidate_set <= sweep_target;
       status_primary <= decision_primary;
       status_refresh <= refresh_decided;
-      status_target <= sweep_target;
+      status_target <= (sweep_refresh_allowed & ~sweep_header_error) ? sweep_target : 2'd0;
       status_token_error <= sweep_token_error;
       status_header_error <= sweep_header_error;
       status_frame <= sweep_frame;
