@@ -283,7 +283,8 @@ lanes interleave, and beats of one lane keep their order.
 Context memory
 --------------
 
-Each candidate set has a 32-bit base address. Row r of the set lies at base + 32 r, as
+Each candidate set has a base address aligned to 512 bytes, the length of one burst, so
+that no burst crosses a 4 KB boundary. Row r of the set lies at base + 32 r, as
 sixteen 16-bit fields in slot order, slot 0 in bits 15:0. A load reads the 768 rows in
 48 bursts of 16 beats, and a save writes them the same way. A load clears the set's
 loaded bit when it starts, and sets it when every beat has returned with OKAY. An error

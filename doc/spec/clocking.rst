@@ -84,7 +84,7 @@ seen high while its acknowledge is low.
      - Started by
    * - Configuration image
      - ``pclk`` to ``clk``
-     - ``MAP`` and ``SET_BASE`` (16 x 24 and 4 x 27 bits)
+     - ``MAP`` and ``SET_BASE`` (16 x 24 and 4 x 23 bits)
      - A configuration write, or the end of a core reset
    * - Load command
      - ``pclk`` to ``clk``
@@ -109,7 +109,9 @@ from the rise of the acknowledge until the APB side has seen it fall, also acros
 reset, which clears the acknowledge but not the flag.
 
 The status is copied into the snapshot registers when the previous transfer has
-returned to idle. Events (decision, load done, save done, AXI read and write errors,
+returned to idle. A core reset leaves the snapshot registers as they are, because the
+APB side can still take them for up to two ``pclk`` cycles after the reset has dropped
+the request, and the first snapshot after the reset carries the cleared status. Events (decision, load done, save done, AXI read and write errors,
 header error) and the count of tokens in error gather in the core between snapshots, so
 no event is lost when snapshots follow each other closely. A change of status reaches the
 APB registers within about 14 ``pclk`` cycles, or 5 when no transfer is in flight. The

@@ -49,7 +49,7 @@ configuration write and after every core reset.
    * - 0x030 + 4k
      - ``SET_BASE[k]``
      - RW
-     - Base address of candidate set k (k = 0 to 3), bits 4:0 read as zero
+     - Base address of candidate set k (k = 0 to 3), bits 8:0 read as zero
    * - 0x040 + 4t
      - ``MAP[t]``
      - RW
