@@ -96,7 +96,8 @@ APB4.
      - 8
      - clk
      - west
-     - Bit 0 qualifies token 0, bit 4 token 1
+     - Bit 0 qualifies token 0 and bit 4 token 1. Each group of four bits is all ones
+       or all zeros.
    * - ``tok_tlast``
      - in
      - 1
@@ -126,7 +127,8 @@ APB4.
      - 8
      - clk
      - west
-     - Bit 0 qualifies the lane 0 token, bit 4 the lane 1 token
+     - Bit 0 qualifies the lane 0 token and bit 4 the lane 1 token. Each group of four
+       bits is all ones or all zeros.
    * - ``rpl_tlast``
      - in
      - 1

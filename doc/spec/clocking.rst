@@ -111,12 +111,18 @@ reset, which clears the acknowledge but not the flag.
 The status is copied into the snapshot registers when the previous transfer has
 returned to idle. A core reset leaves the snapshot registers as they are, because the
 APB side can still take them for up to two ``pclk`` cycles after the reset has dropped
-the request, and the first snapshot after the reset carries the cleared status. Events (decision, load done, save done, AXI read and write errors,
-header error) and the count of tokens in error gather in the core between snapshots, so
-no event is lost when snapshots follow each other closely. A change of status reaches the
-APB registers within about 14 ``pclk`` cycles, or 5 when no transfer is in flight. The
-decision fields, totals and sweep counters are captured in the core at the decision and
-copied with every snapshot.
+the request, and the first snapshot after the reset carries the cleared status. Events
+(decision, load done, save done, AXI read and write errors, header error) and the count
+of tokens in error gather in the core between snapshots, so no event is lost when
+snapshots follow each other closely. The decision fields, totals and sweep counters are
+captured in the core at the decision and copied with every snapshot.
+
+Each synchronizer passes a level within three cycles and each side answers in the next
+cycle, so a change of status with no transfer in flight reaches the APB registers within
+1 ``clk`` and 4 ``pclk`` cycles. A change just after a snapshot waits for that transfer
+to return to idle and for the next one to arrive, at most 8 ``clk`` and 12 ``pclk``
+cycles. With ``clk`` periods up to 2 ns these give the bounds in the interface document
+(Registers).
 
 Crossings
 ~~~~~~~~~

@@ -32,10 +32,14 @@ order is free and any model may choose it.
      - The read returns the written row.
    * - An AXI load and a sweep
      - They never overlap. A sweep waits until no load is active, and a load command is
-       held from one cycle before the sweep starts until the decision is published.
+       held from one cycle before the sweep starts until the decision is published. A
+       command that reaches the context store before that cycle starts first, unless
+       its set is held for the frame that encodes, so commands that follow each other
+       postpone the sweep.
    * - An AXI load into the primary or refresh target of the frame that encodes
      - The command is held until the frame's encode ends, with its save when refresh is
-       set. ``STATUS`` shows load held.
+       set. When refresh is clear only the primary is held, whatever the header's
+       target. ``STATUS`` shows load held.
    * - An AXI load into another set during an encode or a refresh copy
      - The load runs. The lanes and the refresh copy never read the set that is loading,
        and the refresh copy takes the store port first.

@@ -1,5 +1,7 @@
 Registers are 32 bits wide at word addresses. ``apb_pstrb`` applies to every writable
 field. An unmapped address reads as zero, ignores writes and completes without error.
+A write to a read-only register other than ``ERRORS`` is ignored and completes without
+error.
 The configuration registers live in the APB domain, and the core works from its own
 copy of them, the configuration image, which is replaced as a whole after every
 configuration write and after every core reset.
@@ -22,7 +24,8 @@ configuration write and after every core reset.
    * - 0x010
      - ``LOAD``
      - WO
-     - [1:0] set. Starts a load of that candidate set from its base address.
+     - [1:0] set. Starts a load of that candidate set from its base address. Reads as
+       zero.
    * - 0x014
      - ``STATUS``
      - RO
@@ -31,8 +34,9 @@ configuration write and after every core reset.
    * - 0x018
      - ``DECISION``
      - RO
-     - [1:0] primary, [2] refresh, [5:4] target, [6] token error, [7] header error,
-       [31:16] frame number of the last decision
+     - [1:0] primary, [2] refresh, [5:4] target (zero unless ``refresh_allowed`` is set
+       without a header error), [6] token error, [7] header error, [31:16] frame number
+       of the last decision
    * - 0x01C
      - ``ERRORS``
      - RO, write clears
@@ -75,15 +79,17 @@ configuration write and after every core reset.
      - RO
      - [7:0] cycles from the last product of the last sweep to its decision
 
-Every register resets to zero except ``ID`` and ``PARAMS``. ``STATUS``, ``DECISION``,
-``ERRORS``, the totals and the sweep counters are copies in the APB domain of the core's
-status, renewed by the crossing within about 14 ``pclk`` cycles after the core's status
-changes. ``IRQ_STATUS`` bits are set by events that the crossing carries.
+Bits that the table does not name read as zero and ignore writes. Every register resets
+to zero except ``ID`` and ``PARAMS``. ``STATUS``, ``DECISION``, ``ERRORS``, the totals
+and the sweep counters are copies in the APB domain of the core's status, renewed by the
+crossing within 14 ``pclk`` cycles after the core's status changes, or 5 when no
+transfer is in flight. ``IRQ_STATUS`` bits are set by events that the crossing carries.
 
 A write to ``SET_BASE`` or ``MAP`` completes when the APB copy is written. If an image
 transfer is in flight it waits (``apb_pready`` low) until the transfer ends, so that the
 image never changes while the core takes it. Software writes the context map only
-while no frame is in intake or encode.
+while no frame is in intake or encode, and sends the next header only once ``STATUS``
+bit 7 reads 0.
 
 A write to ``LOAD`` needs the core's answer. The core takes the command when its side of
 the crossing holds no other command, and rejects it otherwise. A taken command
@@ -96,7 +102,7 @@ A taken command waits on the core's side of the crossing until the context store
 starts its load, which happens once no load is active and the command's set is not held
 (specification, Requests that meet). In the core, load held (``STATUS`` bit 5) is set
 from the second cycle after the command is taken until the cycle in which its load
-starts, and the APB copy follows within about 14 ``pclk`` cycles.
+starts, and the APB copy follows as it does for any change of the status.
 
 After a ``LOAD`` that completes with ``apb_pslverr``, software reads ``STATUS``. With
 bit 6 set it writes the command again after the core reset, and otherwise once bit 5
@@ -148,7 +154,8 @@ and save done by every finished refresh save.
 
 The core reports its status to the APB domain as described under Register crossing. During
 a core reset the copies keep their last values and ``STATUS`` bit 6 is set. After the
-reset the core sends its cleared status, so that ``STATUS`` bits 5:0 and 8,
-``DECISION``, the totals and the sweep counters read zero until the next decision.
+reset the core sends its cleared status, so that ``DECISION``, the totals and the sweep
+counters read zero until the next decision, and ``STATUS`` bits 5:0 and 8 start from
+zero.
 ``ERRORS`` and ``IRQ_STATUS`` keep their bits. ``STATUS`` bit 7 is set from a
 configuration write until the core has acknowledged the image.
