@@ -177,7 +177,7 @@ module cdfa_apb_regs #(
   logic [31:0]       map_read;
   logic [31:0]       base_read;
   logic              image_pending;
-  logic              image_owed;
+  logic              cfg_valid_p;
   logic              image_req;
   logic              image_ack_p;
   logic              image_busy;
@@ -192,7 +192,7 @@ module cdfa_apb_regs #(
   // a configuration write waits while the core takes the image
   assign image_busy = image_req | image_ack_p;
   assign config_write = write_access & hit_config & ~image_busy;
-  assign image_start = (image_pending | image_owed) & ~image_busy & ~idle_p & ~config_write;
+  assign image_start = (image_pending | ~cfg_valid_p) & ~image_busy & ~idle_p & ~config_write;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
@@ -209,9 +209,9 @@ module cdfa_apb_regs #(
   end
 
   // A configuration write leaves an image to send, which an apb reset cancels, since the
-  // core keeps its image until the next configuration write. A core reset leaves an image
-  // owed, which no apb reset cancels, whichever of the two resets ends first, so that the
-  // core never starts without one.
+  // core keeps its image until the next configuration write. A core without an image is
+  // sent one whatever reset cleared it or cut short the last transfer, because the owed
+  // image follows the core's own cfg_valid.
   always_ff @(posedge pclk) begin
     if (prst) begin
       image_pending <= 1'b0;
@@ -219,14 +219,6 @@ module cdfa_apb_regs #(
       image_pending <= 1'b1;
     end else if (image_start) begin
       image_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge pclk) begin
-    if (core_reset_p) begin
-      image_owed <= 1'b1;
-    end else if (image_start) begin
-      image_owed <= 1'b0;
     end
   end
 
@@ -524,6 +516,12 @@ module cdfa_apb_regs #(
     .clk (pclk),
     .d   (image_ack_c),
     .q   (image_ack_p)
+  );
+
+  cdfa_sync u_cfg_valid_sync (
+    .clk (pclk),
+    .d   (cfg_valid),
+    .q   (cfg_valid_p)
   );
 
   cdfa_sync u_load_req_sync (

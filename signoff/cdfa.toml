@@ -117,6 +117,11 @@ from = ["u_apb_regs.image_ack_c", "u_apb_regs.load_ack_c", "u_apb_regs.status_re
 reason = "four-phase requests and acknowledges from clk to pclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_valid"]
+reason = "the core holds a configuration image; a level that changes only at a core reset and when the core takes an image, read by the apb side to send the image that the core lacks"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.map_field*", "u_apb_regs.base_field*", "u_apb_regs.load_set_p*"]
 reason = "configuration image and load set, held by the apb side from request to acknowledge and taken by the core on the synchronized request"
