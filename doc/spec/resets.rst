@@ -23,7 +23,10 @@ own clock and also into the other domain.
        configuration write, which replaces the whole image. A command that the core has
        taken runs to its end, also a load command still held by the context store. An
        image transfer that the reset interrupts is taken whole or not at all. After the
-       reset the core sends its status again.
+       reset the core sends its status again. Events and tokens in error that arise
+       from the fourth ``pclk`` cycle of the reset on reach ``IRQ_STATUS`` and
+       ``ERRORS`` after it. Earlier ones can be lost with the APB copy that the reset
+       clears.
 
 The NoC bridge's AXI port must be reset with ``rst_n``, and must discard its
 outstanding transfers before ``rst_n`` is released, because the manager keeps no state
