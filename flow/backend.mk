@@ -4,7 +4,7 @@ PLATFORM_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef
 PLATFORM_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 ROUTED_IMAGE ?= doc/images/routed.png
 
-.PHONY: scan cts route eco final gds power_sources scan_sim scan_sim_cut routed_picture
+.PHONY: scan cts route eco final gds power_sources scan_sim scan_sim_cut routed_picture block_picture
 
 # scan chains stitched by location
 scan: $(BUILD)/scan/$(TOP).odb
@@ -64,3 +64,14 @@ $(ROUTED_IMAGE): $(BUILD)/eco/$(TOP).odb flow/picture.tcl
 	mkdir -p $(dir $@)
 	CDFA_TECH_LEF=$(TECH_LEF) CDFA_DEF=$(BUILD)/eco/$(TOP).def CDFA_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+# the README picture, standard cells coloured by unit on the final database
+BLOCK_IMAGE ?= doc/images/block.png
+PICTURE_LEFS = $(addprefix --lef ,$(TECH_LEF) $(PLATFORM_LEFS))
+
+block_picture: $(BLOCK_IMAGE)
+
+$(BLOCK_IMAGE): $(BUILD)/final/$(TOP).odb scripts/unit_picture.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/final/$(TOP).def $(PICTURE_LEFS) --out $@ \
+	    > $(LOGS)/block_picture.log
