@@ -152,6 +152,7 @@ bench-four-state: $(BENCH_FILES)
 
 # unit testbenches in Verilator, each with its own build folder under build/unit
 include tb/unit/lane.mk tb/unit/histogram.mk tb/unit/context_store.mk tb/unit/cost_engine.mk tb/unit/apb_regs.mk
+include tb/rates/rates.mk
 
 .PHONY: unit
 unit: unit-lane unit-histogram unit-context-store unit-cost-engine unit-apb-regs
