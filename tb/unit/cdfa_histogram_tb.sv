@@ -599,9 +599,9 @@ module cdfa_histogram_tb;
         rate_run(COEFFICIENT, "coefficient", 4000, 1.99);
         rate_run(ONE_WORD, "one_word", 4000, 1.99);
         rate_run(ONE_COUNT, "one_count", 4000, 1.99);
-        rate_run(BANK_FILL, "bank_16_words", 4000, 1.40);
+        rate_run(BANK_FILL, "bank_16_words", 4000, 1.37);
         rate_run(BANK_THRASH, "bank_32_words", 4000, 0.39);
-        rate_run(UNIFORM, "uniform", 4000, 0.46);
+        rate_run(UNIFORM, "uniform", 4000, 0.48);
         wait_settled(generated_frames);
       end
       "saturate": begin

@@ -688,6 +688,13 @@ module cdfa_lane_tb;
   int  list [$];
   int  errors_before;
 
+  task automatic check_floor(input string name, input real measured, input real floor);
+    if (measured < floor) begin
+      $error("%s: %0.4f symbols a cycle, below %0.2f", name, measured, floor);
+      errors++;
+    end
+  endtask
+
   initial begin
     if ($test$plusargs("bad_reference")) begin
       bad_reference = 1;
@@ -756,6 +763,7 @@ module cdfa_lane_tb;
       int rows_next [$];
       longint span_ordinary;
       longint span_update;
+      int     allowance;
       cs_grant_pct = (r < 6) ? 100 : 50 + 8 * (r - 6);
       enc_refresh <= 1'b1;
       enc_update_tile <= 8'(131 + 4 * r);
@@ -771,7 +779,10 @@ module cdfa_lane_tb;
       span_update = end_taken[201 + 4 * r] - end_taken[131 + 4 * r];
       $display("update drain %0d: next tile taken in %0d cycles, %0d after an ordinary tile", r, span_update,
                span_ordinary);
-      if (span_update > span_ordinary + 2) begin
+      // under random grants the two tiles see different draws, which move their spans apart by up
+      // to seven cycles either way
+      allowance = (cs_grant_pct == 100) ? 2 : 8;
+      if (span_update > span_ordinary + allowance) begin
         $error("update drain %0d: next tile took %0d cycles after the update tile, %0d after an ordinary tile",
                r, span_update, span_ordinary);
         errors++;
@@ -895,6 +906,7 @@ module cdfa_lane_tb;
     wait_done("one bank");
     rate = real'(taken) / real'(offered_cycles);
     $display("FIGURE lane_rate_one_bank %0.4f", rate);
+    check_floor("one bank", rate, 0.95);
 
     // stalling: sixteen rows over all banks, drawn at random
     rows_in(list, 7, 16, 300);
@@ -909,6 +921,7 @@ module cdfa_lane_tb;
     wait_done("sixteen rows");
     rate = real'(taken) / real'(offered_cycles);
     $display("FIGURE lane_rate_sixteen_rows %0.4f", rate);
+    check_floor("sixteen rows", rate, 0.85);
 
     // stalling: the same sixteen rows taken in turn
     offered_cycles = 0;
@@ -922,6 +935,7 @@ module cdfa_lane_tb;
     wait_done("rotation");
     rate = real'(taken) / real'(offered_cycles);
     $display("FIGURE lane_rate_rotation %0.4f", rate);
+    check_floor("rotation", rate, 0.49);
 
     // stalling: first touches while the other lane takes half of the context store
     cs_grant_pct = 50;
@@ -939,6 +953,7 @@ module cdfa_lane_tb;
     wait_done("first touches");
     rate = real'(taken) / real'(offered_cycles);
     $display("FIGURE lane_rate_first_touch %0.4f (tiles of 40 symbols on 6 rows, half the grants)", rate);
+    check_floor("first touches", rate, 0.94);
     cs_grant_pct = 100;
 
     // late first touches in every row group: eight rows coded, then first touched again
