@@ -23,14 +23,16 @@ check or layout run that covers it. The run names are those of the verification 
      - Serious
      - Bank = row mod 3, word = row div 3, half in macro h xor w[0], and a write-back
        count cache in the histogram unit.
-     - Bench runs workload (``token_rate``) and stall
+     - Bench runs workload (``token_rate``) and stall, and ``make rates``, where
+       traffic whose words do not fit the cache still misses two tokens a cycle
    * - 2
      - A tile that rotates over more rows than the row cache holds, all in one bank,
        reads and writes back in the same bank pair and codes 0.5 symbols a cycle.
      - Serious
      - Rows interleaved over banks, victims from another bank, a write-back queue,
        one primary read serving both lanes.
-     - Bench runs workload (``lane_rate``) and stall
+     - Bench runs workload (``lane_rate``) and stall, and ``make rates``, where a
+       rotation of sixteen rows over all banks still codes 0.50 symbols a cycle
    * - 3
      - Update tile 0 on lane 0 followed by tile 2 on lane 0 overwrites the lane store,
        so tile 2's end context is saved.

@@ -272,6 +272,32 @@ began and are not judged.
 
 Every run also prints ``FIGURE cycles``, the ``clk`` cycles of the whole run.
 
+Rates at the ports
+------------------
+
+``make rates`` measures the classes of the histogram's and the lane's rate tables at the
+ports of ``cdfa``, outside this testbench, CI and the sign-off command. Its testbench
+``cdfa_rates_tb`` (``tb/rates``) runs one class with one seed a simulation (``+class=NAME``,
+``+seed=N``). It resets both domains, writes the context map, loads C0 from its own AXI
+model and sends one frame of the class. A token class offers two tokens every cycle, and
+its rate is counted from beat 256 of 4,000 beats to the last. A lane class then sends
+the same tokens on the replay stream, a token for each lane on every beat, with
+``byt_tready`` high. Its rate is counted from 16 tokens after the last first touch of
+either lane's tile, at the 64th token at the earliest, and over the whole frame for the
+first-touch class. The traffic, rows and symbol draws are those of the unit testbenches.
+Each run checks the decision and the C0 total of its frame against a total formed from
+the counts, and every tile's bytes against a reference coder, and ends with
+``RATES PASS`` or ``RATES FAIL``.
+
+``tb/rates/run_rates.py`` runs every class with each seed of ``RATES_SEEDS`` (1 to 10
+unless given) and writes the minimum, median and maximum of each class to ``rates.txt``
+in the build folder. It first runs a token class and a lane class with
+``+bad_reference``, which changes the expected total by one and one expected byte, and
+fails if either run passes. The rate tables of the specification give the figures
+(Intake and histogram, Range-coder lane). Frames whose intake overlaps an encode or a
+sweep, one lane alone, refresh, and stalls of the byte stream or the AXI port are not
+measured there.
+
 Held intake
 -----------
 
@@ -443,9 +469,9 @@ Design review coverage
    * - Finding
      - Covered by
    * - 1 Histogram below two tokens a cycle
-     - ``workload`` (``token_rate``), ``stall``
+     - ``workload`` (``token_rate``), ``stall``, ``make rates``
    * - 2 Lane below one symbol a cycle
-     - ``workload`` (``lane_rate``), ``stall``, ``backpressure``
+     - ``workload`` (``lane_rate``), ``stall``, ``backpressure``, ``make rates``
    * - 3 Refresh saved the wrong tile
      - ``refresh``
    * - 4 Decision could pick a forbidden or garbage set
@@ -612,10 +638,11 @@ Known gaps
   traffic phase that a reset ends are checked only up to the reset.
 - Write responses with SLVERR are never injected, so ``ERRORS`` bit 17 is unchecked.
 - The stall run's token rate is printed but not held to a rate, and its lane rate only
-  to the floor of the whole case. The specification states its stalling rates for one
-  unit at a time, with ideal stores, and the stall case's two-lane frames (240 token
-  beats) end before the histogram's measuring window opens, so the stall run counts the
-  token rate over whole frames.
+  to the floor of the whole case. The stall case's two-lane frames (240 token beats) end
+  before the histogram's measuring window opens, so the stall run counts the token rate
+  over whole frames. The stalling rates of the specification's tables are held only by
+  the unit testbenches' floors. ``make rates`` measures them at the ports and holds
+  none of them, and it runs outside CI.
 
 Surviving mutants
 -----------------

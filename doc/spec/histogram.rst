@@ -324,56 +324,63 @@ while it waits, because the store takes them in the cycle of the grant.
 Traffic and token rate
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rate is counted at the token pins while two tokens are offered every cycle, from
-beat 256 of a frame to its last beat, with stores that grant every request that the
-unit's own ports do not block. A class at full rate loses cycles only while its words
-are first read.
+The requirement is two tokens a cycle. The rate is counted while two tokens are offered
+every cycle, from beat 256 of a frame of 4,000 beats to its last beat. ``make rates``
+counts it at the token pins of ``cdfa``, with the design's stores (verification plan,
+Rates at the ports). The unit testbench counts it at the pins of ``cdfa_token_in``, with
+stores that grant every request that the unit's own ports do not block, and holds each
+class to its bench minimum. The ranges are over seeds 1 to 1,000 at the ports and over
+the default seed and seeds 1 to 1,000 in the unit testbench (run record Rates 2). A class
+at full rate loses cycles only while its words are first read.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Traffic
-     - Tokens a cycle
+     - At the ports
+     - Unit testbench
      - Bench minimum
    * - Coefficients
      - Rows 100 to 111 in random order, alphabets of 2, 3 and 4
+     - 2.0
      - 2.0
      - 1.99
    * - One word
      - Row 200, symbols 0 to 7 at random
      - 2.0
+     - 2.0
      - 1.99
    * - One count
      - Row 57, symbol 5, every token
      - 2.0
+     - 2.0
      - 1.99
    * - 16 words in one bank
      - Rows 0, 3 to 45, symbols 0 to 7
-     - 1.42 to 1.48
-     - 1.40
+     - 1.3908 to 1.5106
+     - 1.388 to 1.522
+     - 1.37
    * - 32 words in one bank
      - Rows 0, 3 to 93 in rotation, symbols 0 to 7
-     - 0.40 (0.50 with seed 2)
+     - 0.4000
+     - 0.400, and 0.500 on 54 seeds
      - 0.39
    * - Uniform
      - Any row of 0 to 767, any symbol
-     - 0.49
-     - 0.46
+     - 0.4872 to 0.4914
+     - 0.487 to 0.493
+     - 0.48
 
-The first three classes are the full-rate traffic. The last three stall, and their
-rates were measured in the unit testbench (``make -f tb/unit/histogram.mk
-unit-histogram``, ``HISTOGRAM_RUNS=rates``) with the default seed and seeds 1 to 3
-(``HISTOGRAM_SEED``), alongside release 1.0: 16 words 1.424, 1.448, 1.482 and 1.451,
-32 words 0.400, 0.400, 0.500 and 0.400, uniform 0.491, 0.489, 0.490 and 0.490. Why seed
-2 runs the 32-word class at 0.50 has not been looked into. The 16-word class holds
-more words than the 12 entries, so a third of its words miss in turn. Every token of
-the 32-word class misses and uniform traffic misses on most tokens. Each miss needs a
-fill and the write-back of a dirty word, and both use the one read of the entries. The
-fill takes that read in the cycle after its store grant, so a write-back waits there as
-well as in the cycle of a read grant on its own macro. In the 32-word class every entry
-is dirty and the victims run ten words behind the reads, often on the same macro, so a
-beat of two misses takes five cycles.
+The first three classes meet the requirement, and the other three miss it. The 16-word
+class holds more words than the 12 entries, so a third of its words miss in turn. Every
+token of the 32-word class misses and uniform traffic misses on most tokens. Each miss
+needs a fill and the write-back of a dirty word, and both use the one read of the
+entries. The fill takes that read in the cycle after its store grant, so a write-back
+waits there as well as in the cycle of a read grant on its own macro. In the 32-word
+class every entry is dirty and the victims run ten words behind the reads, often on the
+same macro, so a beat of two misses takes five cycles. Why the unit testbench runs that
+class at 0.500 on some seeds has not been traced.
 
 Verification
 ~~~~~~~~~~~~

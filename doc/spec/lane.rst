@@ -197,52 +197,63 @@ once both lanes are idle, reads that bit for row 0 in its first cycle.
 Rates
 ~~~~~
 
-The rate is symbols taken per cycle while the replay queue offers a token. The figures
-are from the lane's unit testbench with one lane, the L store model granting every read
-that no write of the lane blocks, context-store reads returning after 3 to 6 cycles,
-and ``byte_ready`` always high. Windows open after the tile's last first touch. The
-first column is the present lane, the second the lane before its lookahead grew to
-sixteen entries and its pick was registered (commit ``36e96d7``). Random reuse draws
-each token's row at random from the list, and a rotation takes the rows in turn. The
-random classes move with the seed: on the RTL of commit ``e72c80f`` a run of
-``make -f tb/unit/lane.mk unit-lane`` with the default seed, made alongside release
-1.0, read 0.9842, 0.8693 and 0.9774 for one bank, sixteen rows and first touches, and
-seed 1 read 0.9803, 0.9047 and 0.9697 (run record Lane drain), so the figures below are
-one draw each, not floors.
+The requirement is one symbol a lane a cycle, including back-to-back symbols on one row.
+The rate is symbols taken per cycle while a token is offered. ``make rates`` counts it at
+the replay pins of ``cdfa``, with a token for each lane on every beat, the design's
+stores and ``byt_tready`` high (verification plan, Rates at the ports). Both lanes code
+the class, each on a draw of its own, so a beat waits for the slower lane. The lane's
+unit testbench counts it at the token port of one lane, with the L store model granting
+every read that no write of the lane blocks, context-store reads returning after 3 to 6
+cycles and ``byte_ready`` always high, and holds each class to its bench minimum. The
+window opens 16 tokens after the tile's last first touch, at its 64th token at the
+earliest, except in the first-touch class, which is counted whole. The ranges are over
+seeds 1 to 1,000 at the ports and over the default seed and seeds 1 to 1,000 in the
+unit testbench (run record Rates 2).
 
 .. list-table::
    :header-rows: 1
 
    * - Traffic
-     - Rate
-     - Eight-entry lookahead
+     - At the ports
+     - Unit testbench
+     - Bench minimum
      - Cause of stalls
    * - Coefficient traffic on up to eight rows over all banks, back-to-back symbols on
        one row
      - 1.0
      - 1.0
+     - 1.0
      - None
    * - Random reuse of twelve rows of one bank
-     - 0.98
-     - 0.93
+     - 0.9509 to 0.9883
+     - 0.9579 to 0.9948
+     - 0.95
      - Dirty evictions, while reads and write-backs share the bank
    * - Random reuse of sixteen rows over all banks
-     - 0.89
-     - 0.76
+     - 0.8548 to 0.9055
+     - 0.8604 to 0.9254
+     - 0.85
      - Dirty evictions
    * - Rotation of sixteen rows over all banks
-     - 0.50
-     - 0.38
+     - 0.5001
+     - 0.4987 to 0.5026
+     - 0.49
      - Dirty evictions on two misses in three tokens
-   * - Tiles of 40 symbols on six rows, every row a first touch, half of the context
-       store's grants taken by the other lane
-     - 0.97
-     - 0.85
+   * - Tiles of 40 symbols on six rows, every row a first touch
+     - 0.9756 to 0.9816
+     - 0.9512 to 0.9780
+     - 0.94
      - Primary reads of rows that the lookahead sees too late, the flush
    * - Symbols of more than 8 bits on average
      - 8 / bits a symbol (derived, not measured)
      -
+     -
      - The byte stage takes one value a cycle
+
+Only the first class meets the requirement. In the first-touch class at the ports both
+lanes first touch their rows, so they share the context store's reads, and the rows have
+alphabets of 16 symbols because they lie all over the table. The unit testbench refuses
+half of the context store's grants instead.
 
 A dirty victim is taken only while the eviction stage and the one-row write-back queue
 are both empty, and each write-back holds them for two cycles, so the cache evicts a
