@@ -5,7 +5,7 @@ The README's targets table gave the token rate (at least 2.0 tokens a cycle) and
 (at least 1.0 symbol a lane a cycle) as met, from the top-level workload run, whose
 coefficient traffic on three to eight rows fits the histogram's 12 count words and the
 lane's eight rows. This run measured every traffic class of the histogram's and the
-lane's rate tables at the ports of ``cdfa``, on the RTL of commit ``767c204``, and ran
+lane's rate tables at the ports of ``cdfa``, on the RTL of commit ``d6cc19d``, and ran
 both unit testbenches over 1,001 seeds. The RTL was not changed. The classes that miss
 the requirement stand as misses, and the floors and tables now hold what the design
 meets on every seed that was run.
