@@ -562,6 +562,13 @@ def errors():
                 tokens.append(token(hot, 1))
         tiles.append((tile, tile, tokens))
     frames.append(frame(tiles, mask=7))
+
+    # refresh clear with a nonzero target (header 0x37), without and with a token in error
+    frames.append(frame([(0, 0, coefficient_tile(rng, 40, 1, pool)),
+                         (1, 1, coefficient_tile(rng, 40, 1, pool))], mask=7, target=3))
+    tokens = coefficient_tile(rng, 40, 1, pool)
+    tokens.insert(20, (2, 128, 0))
+    frames.append(frame([(0, 0, tokens), (1, 1, coefficient_tile(rng, 40, 1, pool))], mask=7, target=3))
     return memory, [0, 1, 2], frames
 
 
@@ -654,6 +661,11 @@ def check_errors(result, case):
     assert frames[1].header_error and frames[1].token_error and not frames[1].errors
     assert not frames[1].refresh and frames[1].target == 0 and result.loaded[0]
     assert max(frames[2].histogram.values()) == model.COUNT_MAX
+    headers = [beat.data for beat in case.tokens if beat.user]
+    assert headers[3] == headers[4] == 0x37
+    assert not frames[3].token_error and not frames[3].refresh and frames[3].target == 0
+    assert frames[4].token_error and not frames[4].header_error and frames[4].errors == [model.ERROR_INDEX]
+    assert not frames[4].refresh and frames[4].target == 0
 
 
 def check_drain_race(result, case):

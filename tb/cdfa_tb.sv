@@ -20,6 +20,7 @@ module cdfa_tb;
   localparam real STALL_LANE_FLOOR = 0.6649;
   localparam int INTAKE_BEATS = 11;
   localparam int STOP_CYCLES = 1000;
+  localparam int STATUS_RESET_OFFSETS [13] = '{6, 8, 10, 12, 14, 16, 18, 38, 41, 44, 47, 50, 53};
 
   // clocks and resets
   real period_ns = 0.952;
@@ -285,6 +286,10 @@ module cdfa_tb;
   int encode_follow_set = -1;
   int load_rejections = 0;
 
+  // one set moved to a base that is not 512-byte aligned, written after the case's writes
+  int relocated_set = -1;
+  logic [31:0] relocated_base = 32'h1000_0FE0;
+
   always #(period_ns / 2.0) clk = ~clk;
 
   initial begin
@@ -435,8 +440,19 @@ module cdfa_tb;
   // configuration and loads
 
   task automatic configure();
+    logic [31:0] data;
     for (int i = 0; i < apb_count; i++)
       write_register(apb_writes[i][43:32], apb_writes[i][31:0]);
+    if (relocated_set >= 0) begin
+      write_register(REG_SET_BASE + 12'(4 * relocated_set), relocated_base);
+      read_register(REG_SET_BASE + 12'(4 * relocated_set), data);
+      if (data != set_base_value(relocated_set))
+        fail($sformatf("SET_BASE[%0d] written 0x%08h reads 0x%08h, expected 0x%08h", relocated_set, relocated_base,
+                       data, set_base_value(relocated_set)));
+      else
+        $display("%t SET_BASE[%0d] written 0x%08h reads 0x%08h", $realtime, relocated_set, relocated_base, data);
+      u_memory.set_address[relocated_set] = set_base_value(relocated_set);
+    end
     write_register(REG_IRQ_ENABLE, 32'h1);
   endtask
 
@@ -506,13 +522,16 @@ module cdfa_tb;
     end
   endtask
 
+  // SET_BASE keeps bits 31:9
   function automatic logic [31:0] set_base_value(input int set);
     logic [31:0] value;
     value = 32'h0;
     for (int i = 0; i < apb_count; i++)
       if (apb_writes[i][43:32] == REG_SET_BASE + 12'(4 * set))
         value = apb_writes[i][31:0];
-    return {value[31:5], 5'd0};
+    if (set == relocated_set)
+      value = relocated_base;
+    return {value[31:9], 9'd0};
   endfunction
 
   // Commands are taken in order, so the bursts since the mark must be 48 for each load in
@@ -1218,6 +1237,82 @@ module cdfa_tb;
     u_tokens.limit_position = 1 << 30;
     start_traffic();
     finish_case();
+
+    // the status crossing cut by a core reset, at offsets where the load's end crosses
+    core_reset(5, 1'b0);
+    u_tokens.single_beat({6'd0, 1'b1, 1'b1, 8'hFF, 64'h8});
+    u_replay.single_beat({6'd0, 1'b0, 1'b1, 8'h00, 64'h0});
+    foreach (STATUS_RESET_OFFSETS[i])
+      status_during_reset(STATUS_RESET_OFFSETS[i]);
+  endtask
+
+  // C0 is loaded and an empty frame with a header error decided, then a LOAD of C1 runs
+  // and rst_n falls the given number of cycles after its last read beat, while the status
+  // crossing can carry the load's end. The copies must keep their last values during the
+  // reset.
+  task automatic status_during_reset(input int delay);
+    logic [31:0] decision_before;
+    logic [31:0] sweep_before;
+    logic [31:0] status;
+    logic [31:0] decision;
+    logic [31:0] sweep;
+    logic [31:0] data;
+    bit accepted;
+    bit cleared;
+    bit in_reset;
+    int rejected;
+    int beats_before;
+    int polls;
+    longint offset;
+
+    issue_load(0, accepted, rejected);
+    wait_load(0, 1'b0);
+    while (!tok_tready)
+      @(posedge clk);
+    u_replay.release_frames = 1;
+    u_tokens.enable = 1'b1;
+    u_replay.enable = 1'b1;
+    data = 32'h0;
+    for (polls = 0; polls < 1000 && !data[0]; polls++)
+      read_register(REG_IRQ_STATUS, data);
+    write_register(REG_IRQ_STATUS, 32'h1);
+    decision_before = 32'h0;
+    for (polls = 0; polls < 20 && !decision_before[7]; polls++)
+      read_register(REG_DECISION, decision_before);
+    wait_status_clear(8, cleared);
+    u_tokens.enable = 1'b0;
+    u_replay.enable = 1'b0;
+    read_register(REG_SWEEP_CYCLES, sweep_before);
+    if (decision_before[15:0] != 16'h00C0 || sweep_before == 0)
+      fail($sformatf("status at reset offset %0d: DECISION 0x%08h, SWEEP_CYCLES %0d after the frame with a header error",
+                     delay, decision_before, sweep_before));
+
+    beats_before = u_memory.r_beats;
+    issue_load(1, accepted, rejected);
+    while (u_memory.r_beats < beats_before + 768)
+      @(posedge clk);
+    while (u_memory.cycle < u_memory.last_r_cycle + longint'(delay))
+      @(posedge clk);
+    fork
+      core_reset(16, 1'b0);
+      begin
+        @(negedge rst_n);
+        offset = u_memory.cycle - u_memory.last_r_cycle;
+        read_register(REG_STATUS, status);
+        read_register(REG_DECISION, decision);
+        read_register(REG_SWEEP_CYCLES, sweep);
+        in_reset = !rst_n;
+      end
+    join
+    if (!in_reset)
+      fail($sformatf("status at reset offset %0d: the reads outlasted the core reset", delay));
+    else if (!(status == 32'h051 || status == 32'h043) || decision != decision_before
+             || sweep != sweep_before)
+      fail($sformatf("core reset %0d cycles after the last read beat of a LOAD: STATUS 0x%03h DECISION 0x%08h SWEEP_CYCLES %0d, expected 0x051 or 0x043, 0x%08h and %0d",
+                     offset, status, decision, sweep, decision_before, sweep_before));
+    else
+      $display("%t core reset %0d cycles after the last read beat of a LOAD: STATUS 0x%03h DECISION 0x%08h SWEEP_CYCLES %0d",
+               $realtime, offset, status, decision, sweep);
   endtask
 
   task automatic run_apb_reset();
@@ -1292,6 +1387,42 @@ module cdfa_tb;
       fail($sformatf("tok_tready still low 4000 cycles after the core reset ended at cycle %0d", released));
     else if (clk_cycle - released < 256)
       fail($sformatf("tok_tready rose %0d cycles after the core reset, before the 256-cycle clear", clk_cycle - released));
+  endtask
+
+  // Both resets for 6 pclk cycles, rst_n released first and presetn lag pclk cycles later,
+  // with no APB access after. The APB copy, all zero, must reach the core as its image.
+  task automatic staggered_release(input int lag);
+    longint core_released;
+    longint apb_released;
+    longint rise;
+    u_apb.acquire();
+    @(negedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    pclocks(6);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_released = clk_cycle;
+    pclocks(lag);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_released = clk_cycle;
+    u_apb.release_bus();
+    rise = -1;
+    while (rise < 0 && clk_cycle < apb_released + 4000) begin
+      @(posedge clk);
+      if (tok_tready)
+        rise = clk_cycle;
+    end
+    if (rise < 0)
+      fail($sformatf("presetn %0d pclk cycles after rst_n: tok_tready still low %0d cycles after presetn rose", lag,
+                     clk_cycle - apb_released));
+    else if (rise - core_released < 256)
+      fail($sformatf("presetn %0d pclk cycles after rst_n: tok_tready rose %0d cycles after rst_n, inside the clear",
+                     lag, rise - core_released));
+    else
+      $display("%t presetn %0d pclk cycles after rst_n: tok_tready rose %0d cycles after rst_n, %0d after presetn",
+               $realtime, lag, rise - core_released, rise - apb_released);
   endtask
 
   int load_refused = 0;
@@ -1384,6 +1515,9 @@ module cdfa_tb;
       u_memory.load({case_dir, "/memory.hex"});
     end
 
+    for (int lag = 1; lag <= 8; lag++)
+      staggered_release(lag);
+
     // rst_n released in each cycle of a configuration and a command crossing
     configure();
     for (int offset = -8; offset < 72; offset++) begin
@@ -1416,6 +1550,7 @@ module cdfa_tb;
   task automatic run_refresh();
     case_name = "refresh";
     load_case(case_name);
+    relocated_set = 2;
     queued_loads = 1'b1;
     target_load_test = 1'b1;
     encode_follow_set = 0;

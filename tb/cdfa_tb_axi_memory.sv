@@ -37,6 +37,9 @@ module cdfa_tb_axi_memory (
 
   logic [255:0] memory [0:ROWS-1];
 
+  // address of row 0 of each set, which the testbench moves for a set at another base
+  logic [31:0] set_address [4] = '{BASE, BASE + 32'h8000, BASE + 32'h1_0000, BASE + 32'h1_8000};
+
   // timing and error settings, written by the testbench
   int latency_min = 2;
   int latency_max = 6;
@@ -57,6 +60,7 @@ module cdfa_tb_axi_memory (
   int w_beats = 0;
   int b_count = 0;
   longint last_ar_cycle = -1;
+  longint last_r_cycle = -1;
   longint last_b_cycle = -1;
   longint last_activity_cycle = 0;
   int ar_since_mark = 0;
@@ -120,22 +124,33 @@ module cdfa_tb_axi_memory (
     return (cycle % longint'(stall_period)) < longint'(stall_length);
   endfunction
 
-  // set k lies at BASE + 0x8000 k, and its row r is entry 768 k + r of the image
+  // row r of set k is entry 768 k + r of the image
+  function automatic int set_of(input logic [31:0] address);
+    for (int k = 0; k < 4; k++)
+      if (address >= set_address[k] && address - set_address[k] < 32'(768 * 32))
+        return k;
+    return -1;
+  endfunction
+
   function automatic bit address_ok(input logic [31:0] address);
-    logic [31:0] offset;
-    offset = address - BASE;
-    return address >= BASE && offset < 32'h2_0000 && 32'(offset[14:0]) + 32'd512 <= 32'(768 * 32)
-      && address[4:0] == 5'd0;
+    int set;
+    set = set_of(address);
+    return set >= 0 && address - set_address[set] + 32'd512 <= 32'(768 * 32) && address[4:0] == 5'd0;
   endfunction
 
   function automatic int entry_of(input logic [31:0] address);
-    logic [31:0] offset;
-    offset = address - BASE;
-    return 768 * int'(offset[16:15]) + int'(offset[14:5]);
+    int set;
+    set = set_of(address);
+    if (set < 0)
+      return -ROWS;
+    return 768 * set + int'((address - set_address[set]) >> 5);
   endfunction
 
-  function automatic int set_of(input logic [31:0] address);
-    return int'((address - BASE) >> 15);
+  // AXI4 forbids a burst across a 4 KB boundary
+  function automatic bit crosses_4k(input logic [31:0] address, input logic [7:0] length, input logic [2:0] size);
+    logic [32:0] last;
+    last = {1'b0, address} + ((33'(length) + 33'd1) << size) - 33'd1;
+    return last[32:12] != {1'b0, address[31:12]};
   endfunction
 
   task automatic report(input string text);
@@ -177,11 +192,14 @@ module cdfa_tb_axi_memory (
         burst_t burst;
         if (axi_arlen != 8'd15 || axi_arsize != 3'd5 || axi_arburst != 2'd1)
           report($sformatf("read burst len %0d size %0d burst %0d", axi_arlen, axi_arsize, axi_arburst));
+        if (crosses_4k(axi_araddr, axi_arlen, axi_arsize))
+          report($sformatf("read burst at 0x%08h, len %0d size %0d, crosses a 4 KB boundary", axi_araddr, axi_arlen,
+                           axi_arsize));
         if (!address_ok(axi_araddr))
           report($sformatf("read address 0x%08h outside the memory", axi_araddr));
         burst.address = axi_araddr;
         burst.ready_cycle = cycle + longint'(pick(latency_min, latency_max));
-        burst.error = !address_ok(axi_araddr) || read_error_sets[set_of(axi_araddr) & 3];
+        burst.error = !address_ok(axi_araddr) || read_error_sets[set_of(axi_araddr)];
         if (burst.error)
           error_bursts_read++;
         read_queue.push_back(burst);
@@ -198,6 +216,7 @@ module cdfa_tb_axi_memory (
       // read data
       if (axi_rvalid && axi_rready) begin
         r_beats++;
+        last_r_cycle = cycle;
         last_activity_cycle = cycle;
         read_beat++;
         if (read_beat == 16) begin
@@ -230,11 +249,14 @@ module cdfa_tb_axi_memory (
         burst_t burst;
         if (axi_awlen != 8'd15 || axi_awsize != 3'd5 || axi_awburst != 2'd1)
           report($sformatf("write burst len %0d size %0d burst %0d", axi_awlen, axi_awsize, axi_awburst));
+        if (crosses_4k(axi_awaddr, axi_awlen, axi_awsize))
+          report($sformatf("write burst at 0x%08h, len %0d size %0d, crosses a 4 KB boundary", axi_awaddr, axi_awlen,
+                           axi_awsize));
         if (!address_ok(axi_awaddr))
           report($sformatf("write address 0x%08h outside the memory", axi_awaddr));
         burst.address = axi_awaddr;
         burst.ready_cycle = 0;
-        burst.error = !address_ok(axi_awaddr) || write_error_sets[set_of(axi_awaddr) & 3];
+        burst.error = !address_ok(axi_awaddr) || write_error_sets[set_of(axi_awaddr)];
         write_queue.push_back(burst);
         aw_count++;
         last_activity_cycle = cycle;

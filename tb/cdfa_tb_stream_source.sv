@@ -65,6 +65,15 @@ module cdfa_tb_stream_source #(
     rewind();
   endtask
 
+  // the stream becomes one beat that is a frame of its own
+  task automatic single_beat(input logic [79:0] beat);
+    beats[0] = beat;
+    beats[1] = 80'd1 << 79;
+    length = 1;
+    frames = 1;
+    rewind();
+  endtask
+
   task automatic rewind();
     position = 0;
     frames_done = 0;

@@ -768,6 +768,102 @@ module cdfa_apb_regs_tb;
     end_case();
   endtask
 
+  // g: both resets together for 6 pclk cycles, rst_n released first and presetn lag pclk
+  // cycles later, with no access after. The all-zero APB copy must reach the core as its
+  // image.
+  task automatic case_g();
+    int waited;
+    begin_case("g");
+    for (int lag = 1; lag <= 8; lag++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      loaded = '0;
+      load_active = 1'b0;
+      encode_busy = 1'b0;
+      wait_pclk(6);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_pclk(lag);
+      @(negedge pclk);
+      presetn = 1'b1;
+      waited = 0;
+      while (!(cfg_valid && cfg_map == '0 && cfg_set_base == '0) && waited < 40) begin
+        @(posedge pclk);
+        waited++;
+      end
+      check(waited < 40, $sformatf("presetn %0d pclk cycles after rst_n: no image %0d pclk cycles after presetn (cfg_valid %b)",
+                                   lag, waited, cfg_valid));
+      if (waited < 40) begin
+        $display("case g: presetn %0d pclk cycles after rst_n, image in the core %0d pclk cycles after presetn", lag,
+                 waited);
+      end
+    end
+    end_case();
+  endtask
+
+  // h: a status change, then a core reset offset clk cycles later, while the change may be
+  // in the crossing. STATUS, DECISION and TOTAL_LO[0] read during the reset must keep
+  // their last values.
+  task automatic case_h();
+    logic [31:0] status;
+    logic [31:0] decision;
+    logic [31:0] total;
+    logic [31:0] expected_decision;
+    bit          in_reset;
+    int          kept_new = 0;
+    int          kept_old = 0;
+    begin_case("h");
+    for (int offset = 0; offset <= 60; offset++) begin
+      @(negedge clk);
+      decision_primary = 2'd1;
+      decision_refresh = 1'b0;
+      decision_target = 2'd0;
+      decision_token_error = 1'b1;
+      decision_header_error = 1'b1;
+      decision_frame = 16'(offset + 1);
+      totals[0] = 40'h00_0000_1000 + 40'(offset);
+      pulse_clk(decision_event);
+      @(negedge clk);
+      loaded = 4'b0101;
+      wait_pclk(20);
+      expected_decision = {16'(offset + 1), 16'h00C1};
+      read_check(12'h018, expected_decision, $sformatf("offset %0d: DECISION before", offset));
+      read_check(12'h014, 32'h0000_0005, $sformatf("offset %0d: STATUS before", offset));
+
+      @(negedge clk);
+      loaded = 4'b0111;
+      repeat (offset) @(negedge clk);
+      fork
+        core_reset(16);
+        begin
+          read_value(12'h014, status);
+          read_value(12'h018, decision);
+          read_value(12'h080, total);
+          in_reset = !rst_n;
+        end
+      join
+      check(in_reset, $sformatf("offset %0d: reads outlasted the core reset", offset));
+      check(status == 32'h0000_0045 || status == 32'h0000_0047,
+            $sformatf("offset %0d: STATUS 0x%08x during the core reset, expected 0x045 or 0x047", offset, status));
+      check(decision == expected_decision,
+            $sformatf("offset %0d: DECISION 0x%08x during the core reset, expected 0x%08x", offset, decision,
+                      expected_decision));
+      check(total == 32'h1000 + offset,
+            $sformatf("offset %0d: TOTAL_LO[0] 0x%08x during the core reset, expected 0x%08x", offset, total,
+                      32'h1000 + offset));
+      if (status == 32'h0000_0047) begin
+        kept_new++;
+      end else if (status == 32'h0000_0045) begin
+        kept_old++;
+      end
+      wait_pclk(20);
+    end
+    $display("case h: STATUS during the reset kept the change %0d times and the value before it %0d times", kept_new,
+             kept_old);
+    end_case();
+  endtask
+
   int          loads_before;
 
   initial begin
@@ -790,9 +886,9 @@ module cdfa_apb_regs_tb;
 
     // configuration image
     write_ok(12'h04C, 32'hFF1F_F3FF);
-    write_ok(12'h038, 32'h0010_801F);
+    write_ok(12'h038, 32'h0010_81FF);
     read_check(12'h04C, 32'h1F1F_F3FF, "MAP[3] reserved bits");
-    read_check(12'h038, 32'h0010_8000, "SET_BASE[2] low bits");
+    read_check(12'h038, 32'h0010_8000, "SET_BASE[2] bits 8:0");
     wait_image(3, 32'h1F1F_F3FF, "image after write");
     if (cfg_set_base[2] !== 32'h0010_8000) begin
       fail("SET_BASE[2] not in the image");
@@ -1023,6 +1119,8 @@ module cdfa_apb_regs_tb;
     case_c();
     case_d();
     case_e();
+    case_g();
+    case_h();
     $display("%0d accesses measured, %0d cut by a reset, longest wait states: read %0d, write %0d, SET_BASE or MAP %0d, LOAD %0d",
              accesses_measured, accesses_aborted, longest_wait[0], longest_wait[1], longest_wait[2], longest_wait[3]);
 
