@@ -23,8 +23,9 @@ Structure
    * - ``cdfa_tb_byte_monitor``
      - Byte stream sink and checker, with ready gaps and stall windows
    * - ``cdfa_tb_axi_memory``
-     - AXI4 subordinate holding the 3,072-row context memory, with random latency per
-       burst, ready and valid gaps, stall windows and SLVERR injection per set
+     - AXI4 subordinate holding the 3,072-row context memory, each set at an address that
+       the bench can move, with random latency per burst, ready and valid gaps, stall
+       windows and SLVERR injection per set
    * - ``cdfa_tb_apb_manager``
      - APB4 manager, one access at a time, with a time-out
    * - ``cdfa_tb_reset_checker``
@@ -75,7 +76,8 @@ be overwritten before it is read. The ``refresh`` run offers it one frame earlie
        model idle, all 3,072 rows must equal the case's expected memory.
    * - AXI protocol
      - Bursts of 16 beats of 32 bytes, INCR, inside the memory, ``wstrb`` all ones,
-       ``wlast`` on the sixteenth beat, address and data held while waiting.
+       ``wlast`` on the sixteenth beat, address and data held while waiting. No read or
+       write burst may cross a 4 KB boundary.
    * - APB
      - No access may end with ``apb_pslverr`` unless the run expects it, and no access
        may take more than 200,000 ``pclk`` cycles.
@@ -115,14 +117,17 @@ Runs
      - 1, 2
    * - ``refresh``
      - refresh
-     - The case's three ``LOAD`` writes back to back. Four-tile frame with the update
-       tile followed by another tile on lane 0, byte stream ready 60% of cycles, a load
-       of the target during the encode with a ``LOAD`` of C0 written behind it, and the
-       replay of frame 1 offered with that of frame 0
-     - 48 read bursts for each ``LOAD`` in the order written and every loaded set marked
-       loaded, saved context, load held until the save ends, the ``LOAD`` of C0 complete
-       only after the save's 48 write responses, and 96 bursts for the two loads, the
-       target's first
+     - ``SET_BASE[2]`` written 0x1000_0FE0 after the case's writes, with C2 at
+       0x1000_0E00 in the memory model. The case's three ``LOAD`` writes back to back.
+       Four-tile frame with the update tile followed by another tile on lane 0, byte
+       stream ready 60% of cycles, a load of the target during the encode with a
+       ``LOAD`` of C0 written behind it, and the replay of frame 1 offered with that of
+       frame 0
+     - ``SET_BASE[2]`` reads 0x1000_0E00, 48 read bursts for each ``LOAD`` in the order
+       written, each from its set's base as the register reads, and every loaded set
+       marked loaded, saved context, load held until the save ends, the ``LOAD`` of C0
+       complete only after the save's 48 write responses, and 96 bursts for the two
+       loads, the target's first
      - 3, 16, 18, 19
    * - ``candidates``
      - candidates
@@ -155,9 +160,12 @@ Runs
      - 22, 26 of the drain review
    * - ``errors``
      - errors
-     - Tokens in error of each kind, a header error, a saturating count
+     - Tokens in error of each kind, a header error, a saturating count, then two frames
+       with header 0x37 (mask 7, ``refresh_allowed`` clear, target 3), the second with
+       a token in error
      - ``ERRORS`` count against the tokens in error that the case's context map gives,
-       header error bit, no AXI error bit
+       header error bit, no AXI error bit, and the target field of ``DECISION`` zero in
+       frames 3 and 4 by every run's decision check
      - 4, 5
    * - ``core_reset``
      - reset
@@ -166,10 +174,14 @@ Runs
        8 ``pclk`` cycles while bytes flow, with a ``LOAD`` write
        inside it, then every port in the first cycle after (a ``STATUS`` read, a header
        and a replay beat on offer, the AXI model and byte sink ready), then ``rst_n``
-       alone in the middle of a load burst, then the whole case
+       alone in the middle of a load burst, then the whole case. Then, at each of 13
+       reset offsets (Status copies during a core reset), a load of C0, an empty frame
+       with a header error and a ``LOAD`` of C1, with ``rst_n`` falling that many cycles
+       after C1's last read beat and held for 16 ``pclk`` cycles
      - ``LOAD`` ends with ``apb_pslverr`` during the reset, no stream ready, byte valid
        or AXI request from the fourth cycle of the reset, no stream ready within 256
-       cycles of its end, the AXI model keeps no burst
+       cycles of its end, the AXI model keeps no burst. ``STATUS``, ``DECISION`` and
+       ``SWEEP_CYCLES`` read during each reset of the offsets keep their last values
      - 5, 7, 15, 20
    * - ``apb_reset``
      - reset
@@ -183,11 +195,14 @@ Runs
      - Twice: random traffic for 200 to 3,200 cycles, then both resets at their minimum
        length with a random skew of 0 to 20 cycles. Then ``rst_n`` alone at its minimum
        length, released at each ``clk`` cycle from 8 before to 71 after the start of a
-       ``MAP`` write and of a ``LOAD`` write. Then the whole case.
+       ``MAP`` write and of a ``LOAD`` write. Between the two, both resets for 6
+       ``pclk`` cycles with ``presetn`` released 1 to 8 ``pclk`` cycles after ``rst_n``
+       and no APB access after. Then the whole case.
      - ``tok_tready`` rises no earlier than 256 and no later than 4,000 cycles after each
-       release, the ``MAP`` write never fails, a ``LOAD`` either fails with
-       ``apb_pslverr`` and reads nothing or reads all 48 bursts once and sets its loaded
-       bit
+       release, and after the staggered releases no earlier than 256 cycles after
+       ``rst_n`` and no later than 4,000 after ``presetn``. The ``MAP`` write never
+       fails, and a ``LOAD`` either fails with ``apb_pslverr`` and reads nothing or reads
+       all 48 bursts once and sets its loaded bit
      - 5, 7, 21
    * - ``backpressure``
      - workload
@@ -356,6 +371,55 @@ frame 1 starts first, as it does in the run, the load of C2, which frame 1 takes
 primary, waits for the encode of frame 1. The bench could not read frame 1's decision
 meanwhile, so the run offers the replay of frame 1 together with frame 0's.
 
+Status copies during a core reset
+---------------------------------
+
+During a core reset the APB copies of the core's status keep their last values and
+``STATUS`` bit 6 is set (interface document, Registers). The ``core_reset`` run checks
+this while a change of status may be in the crossing. After the whole case a core reset
+clears the block, and the token and replay streams are replaced by one empty frame whose
+header has ``refresh_allowed`` set and target zero. Each of 13 rounds then loads C0, sends
+that frame, reads ``DECISION`` (0x0000_00C0, a header error) and ``SWEEP_CYCLES``, waits
+for the encode to end, and writes a ``LOAD`` of C1. ``rst_n``
+falls a set number of ``clk`` cycles after the last read beat of that load and stays low
+for 16 ``pclk`` cycles, and ``STATUS``, ``DECISION`` and ``SWEEP_CYCLES`` are read one
+after the other from the reset's first ``pclk`` edge, ``STATUS`` in its fourth ``pclk``
+cycle. The end of a load clears load active and sets the set's loaded bit together
+(Context store, Loads), so ``STATUS`` must read 0x051 or 0x043, and the other two must
+read as before the ``LOAD``. The offsets are 6 to 18 in steps of two and 38 to 53 in steps
+of three, and the run prints each as measured from the beat to the fall of ``rst_n``
+(one more than set).
+
+Port faults of release 1.3
+--------------------------
+
+Each check below fails on the RTL of release 1.3 (commit ``1e47b4e``) with the present
+benches, and passes on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run or case
+     - Result on release 1.3
+   * - No burst across a 4 KB boundary, ``SET_BASE`` bits 8:0 read as zero
+     - ``refresh``, register unit testbench
+     - ``SET_BASE[2]`` reads 0x1000_0FE0, and bursts 0, 8, 16, 24, 32 and 40 of each
+       load of C2 and of its save cross a 4 KB boundary. The unit testbench reads
+       0x0010_81E0.
+   * - Image after both resets with ``rst_n`` released first
+     - ``both_resets``, case g
+     - ``tok_tready`` still low 4,000 cycles after ``presetn`` at all eight lags, and no
+       image in the core 40 ``pclk`` cycles after ``presetn``
+   * - Status copies during a core reset
+     - ``core_reset``, case h
+     - ``STATUS`` 0x040 with ``DECISION`` and ``SWEEP_CYCLES`` zero at 5 of the 13
+       offsets (11 to 19 as measured), and 63 of the 854 checks of case h failed (offsets
+       6 to 26)
+   * - ``DECISION`` target zero unless ``refresh_allowed`` is set without a header error
+     - ``errors``
+     - Target 3 in frames 3 and 4
+
 Release 1.3 bench
 -----------------
 
@@ -392,16 +456,18 @@ The register unit testbench drives its pins 1 ns after a ``pclk`` edge, because
 Verilator makes the delayed assignments of an initial block take effect at once and the
 pin registers raced them. A monitor at the pins holds every access to the table row that
 applies, including two wait states for a ``LOAD`` that finds the core in reset or has
-``apb_pstrb[0]`` clear. Its directed cases are those of the design review (LOAD answer),
-and the context store's unit testbench holds the sixth. Each prints its count of passed
-and failed checks.
+``apb_pstrb[0]`` clear. Its directed cases a to e are those of the design review (LOAD
+answer), and the context store's unit testbench holds the sixth. Cases g and h hold the
+image after both resets and the status copies during a core reset. Each prints its count
+of passed and failed checks. Before the cases, a write of 0x0010_81FF to ``SET_BASE[2]``
+must read back as 0x0010_8000 and reach the core's image as that value.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Stimulus and check
-     - Checks passed on release 1.3
+     - Checks passed
    * - a
      - Two ``LOAD`` writes back to back, the first command held 0 to 240 ``clk``
        cycles so that its load starts around the second request's arrival and the APB
@@ -434,6 +500,17 @@ and failed checks.
        load active and none for one that arrives during a load, over a sweep of arrival
        cycles around a load's end.
      - 36
+   * - g
+     - Both resets for 6 ``pclk`` cycles, ``rst_n`` released first and ``presetn`` 1
+       to 8 ``pclk`` cycles later, with no access after. The core's image, all zero,
+       must be valid within 40 ``pclk`` cycles of ``presetn``.
+     - 8
+   * - h
+     - The core's loaded bits change from 0101 to 0111, and a core reset of 16 ``pclk``
+       cycles starts 0 to 60 ``clk`` cycles later. ``STATUS`` (0x045 or 0x047),
+       ``DECISION`` and ``TOTAL_LO[0]``, read one after the other from the reset's first
+       ``pclk`` edge, keep their last values.
+     - 854
 
 On the RTL of release 1.2 the register unit testbench fails cases a (508 failed) and b
 (21), and stops at its watchdog in case c, where a ``LOAD`` behind a command held
@@ -453,12 +530,12 @@ intake fails all twelve). The eleven runs as they stood
 before ``first_touch`` and the checks of the second mutant draw passed there on the RTL
 of commit ``e72c80f`` with seed 1, with the workload's ``lane_rate`` at 1.0000 as in
 Verilator, and the ten runs before ``drain_race`` had given the same figures as in
-Verilator on the earlier RTL. All twelve runs of the bench of commit ``a08a511``, with
-the held intake and queued load checks, passed there with seed 1 on the RTL as frozen.
-Each run took as many cycles as in Verilator except ``both_resets`` and
-``backpressure``, which end after 231,270 and 83,728 cycles there, against 231,585 and
-82,919 in Verilator, because the two simulators draw different random values from the
-same seed.
+Verilator on the earlier RTL. All twelve runs of the present bench, with the 4 KB check,
+the staggered releases and the status copies during a core reset, pass there with seed 1
+on the present RTL. Each takes as many cycles as in Verilator except ``refresh``,
+``both_resets`` and ``backpressure``, which end after 25,692, 233,833 and 83,728 cycles
+there, against 25,702, 235,146 and 82,919 in Verilator, because the two simulators draw
+different random values from the same seed.
 
 Design review coverage
 ----------------------
@@ -594,6 +671,15 @@ report, which agrees with the property exactly on the clock-tree database.
 Known gaps
 ----------
 
+- A base that is not 512-byte aligned is written only in the ``refresh`` run, for C2.
+  Every other load and save uses a base on a 32 KB boundary.
+- The status copies during a core reset are judged around the end of a load at 13
+  offsets, and in the register unit testbench around one change of the loaded bits. A
+  reset that cuts the crossing of a decision, or a transfer held behind another, is not
+  judged.
+- Both resets with ``presetn`` released before ``rst_n`` are not run. Every run starts
+  with both released in the same instant, and the other runs of both resets release
+  ``rst_n`` first.
 - The start state of the design is random only as far as traffic makes it. Starts from
   all ones and from random flip-flop values are left to gate simulation.
 - The order of the two lanes' byte beats is checked only after the backpressure run's
