@@ -3,17 +3,17 @@ Narcissus-CDFA interface
 
 This document gives what is seen at the ports and registers of ``cdfa``. The formats
 of tokens, headers and context rows, and the coding rules, are those of the
-specification. It describes the design as it stands after release 1.3.
+specification. It describes release 1.4.
 
-In release 1.3 ``SET_BASE`` keeps bits 31:5, so a base that is not 512-byte aligned
-gives bursts that cross a 4 KB boundary, and ``DECISION`` bits 5:4 show the header's
-target whatever ``refresh_allowed`` and the header error hold. After both resets with
-``rst_n`` released first, its core gets no configuration image until the next
-configuration write, and its status copies can read as cleared during a core reset.
-Release 1.2 differs further in the ``LOAD`` write that finds an earlier command waiting
-on the core's side of the crossing, which there waited with ``apb_pready`` low until
-that command's load started, and in ``STATUS`` bit 5, which there showed only a command
-held for its set and not one waiting behind a running load.
+Release 1.3 differs in four points. ``SET_BASE`` keeps bits 31:5, so a base that is
+not 512-byte aligned gives bursts that cross a 4 KB boundary. ``DECISION`` bits 5:4 show
+the header's target whatever ``refresh_allowed`` and the header error hold. After both
+resets with ``rst_n`` released first, the core gets no configuration image until the
+next configuration write, and the status copies can read as cleared during a core
+reset. Release 1.2 differs further in the ``LOAD`` write that finds an earlier command
+waiting on the core's side of the crossing, which there waited with ``apb_pready`` low
+until that command's load started, and in ``STATUS`` bit 5, which there showed only a
+command held for its set and not one waiting behind a running load.
 
 Ports
 -----
