@@ -73,7 +73,9 @@ module cdfa_apb_regs_tb;
   realtime start_time [4] = '{0, 0, 0, 0};
   longint  start_cycle_of [4] = '{0, 0, 0, 0};
 
-  always #0.476 clk = ~clk;
+  realtime clk_half = 0.476;
+
+  always #(clk_half) clk = ~clk;
 
   initial begin
     #3.3;
@@ -329,6 +331,26 @@ module cdfa_apb_regs_tb;
     if (outputs_checked && $isunknown({apb_pready, apb_pslverr, apb_irq, apb_prdata, cfg_valid, load_valid, load_set})) begin
       fail("control output unknown after reset");
     end
+  end
+
+  // the first image that the core takes after a core reset, and when cfg_valid rose
+  bit                image_taken = 1'b0;
+  logic [15:0][31:0] image_map;
+  logic [3:0][31:0]  image_base;
+  realtime           valid_rise = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      image_taken <= 1'b0;
+    end else if (cfg_valid && !image_taken) begin
+      image_taken <= 1'b1;
+      image_map <= cfg_map;
+      image_base <= cfg_set_base;
+    end
+  end
+
+  always @(posedge cfg_valid) begin
+    valid_rise = $realtime;
   end
 
   // watchdog
@@ -864,6 +886,109 @@ module cdfa_apb_regs_tb;
     end_case();
   endtask
 
+  // i: a core reset, then presetn falling 0 to 40 ns after rst_n rises, at three clk
+  // periods, with no access after. Where prst rises on the pclk edge that starts the image,
+  // the core's copy of prst arrives with the request and the core takes nothing, so the
+  // image must follow presetn. Within 4 Tp + 4 Tc of presetn's rise the core must hold the
+  // copy written before the resets if it took that one, and the all-zero copy otherwise,
+  // and the apb reset must not send it a second image.
+  task automatic case_i();
+    realtime           periods [3] = '{0.952, 1.5, 2.0};
+    realtime           reset_length;
+    realtime           offset;
+    realtime           bound;
+    realtime           released;
+    realtime           latency;
+    realtime           longest;
+    logic [31:0]       map_value;
+    logic [31:0]       base_value;
+    logic [15:0][31:0] written_map;
+    logic [3:0][31:0]  written_base;
+    bit                had_image;
+    bit                is_written;
+    bit                is_zero;
+    int                round = 0;
+    int                held;
+    int                taken;
+    int                after;
+    string             where;
+    begin_case("i");
+    apb_reset(5);
+    foreach (periods[p]) begin
+      clk_half = periods[p] / 2.0;
+      reset_length = 16.0 * periods[p] > 50.0 ? 16.0 * periods[p] : 50.0;
+      bound = 40.0 + 4.0 * periods[p];
+      held = 0;
+      taken = 0;
+      after = 0;
+      longest = 0;
+      wait_pclk(2);
+      for (int step = 0; step <= 80; step++) begin
+        offset = 0.5 * step;
+        round++;
+        map_value = {8'h03, 3'b000, 9'(round), 2'b00, 10'(round)};
+        base_value = 32'h2000_0000 | (32'(round) << 9);
+        written_map = '0;
+        written_base = '0;
+        written_map[7] = map_value;
+        written_base[1] = base_value;
+        write_ok(12'h05C, map_value);
+        write_ok(12'h034, base_value);
+        wait_image(7, map_value, $sformatf("round %0d: image before the resets", round));
+
+        // core reset at its minimum length, then the apb reset
+        @(posedge pclk);
+        #1;
+        @(negedge clk);
+        rst_n = 1'b0;
+        #(reset_length);
+        @(negedge clk);
+        rst_n = 1'b1;
+        #(offset);
+        had_image = cfg_valid;
+        presetn = 1'b0;
+        #(reset_length);
+        presetn = 1'b1;
+        released = $realtime;
+        #(bound);
+
+        where = $sformatf("clk %.3f ns, presetn %.1f ns after rst_n", periods[p], offset);
+        check(cfg_valid === 1'b1, $sformatf("%s: no image %.1f ns after presetn rose (cfg_valid %b)", where, bound,
+                                            cfg_valid));
+        if (cfg_valid === 1'b1) begin
+          wait_pclk(4);
+          is_written = image_map == written_map && image_base == written_base;
+          is_zero = image_map == '0 && image_base == '0;
+          check(is_written || is_zero, $sformatf("%s: the core took an image that is neither the written nor the zero copy",
+                                                 where));
+          check(!had_image || is_written,
+                $sformatf("%s: the core held an image at the apb reset, but took MAP[7] 0x%08x", where, image_map[7]));
+          check(cfg_valid === 1'b1 && cfg_map == image_map && cfg_set_base == image_base,
+                $sformatf("%s: the apb reset replaced the image, MAP[7] 0x%08x became 0x%08x", where, image_map[7],
+                          cfg_map[7]));
+          if (had_image) begin
+            held++;
+          end else if (is_written) begin
+            taken++;
+          end else begin
+            after++;
+            latency = valid_rise - released;
+            if (latency > longest) begin
+              longest = latency;
+            end
+          end
+        end
+      end
+      check(held > 0 && after > 0, $sformatf("clk %.3f ns: the sweep gave %0d images held at the apb reset and %0d after it",
+                                             periods[p], held, after));
+      $display("case i: clk %.3f ns, image held at the apb reset %0d times, taken during it %0d times, zero image after it %0d times, at most %.1f ns after presetn (bound %.1f)",
+               periods[p], held, taken, after, longest, bound);
+    end
+    clk_half = 0.476;
+    wait_pclk(2);
+    end_case();
+  endtask
+
   int          loads_before;
 
   initial begin
@@ -1121,6 +1246,7 @@ module cdfa_apb_regs_tb;
     case_e();
     case_g();
     case_h();
+    case_i();
     $display("%0d accesses measured, %0d cut by a reset, longest wait states: read %0d, write %0d, SET_BASE or MAP %0d, LOAD %0d",
              accesses_measured, accesses_aborted, longest_wait[0], longest_wait[1], longest_wait[2], longest_wait[3]);
 
