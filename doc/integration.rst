@@ -7,15 +7,13 @@ at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for sca
 ports and registers are specified in the interface document, and the floorplan,
 clocking and resets in the specification.
 
-These notes describe release 1.3, which is release 1.2 with one functional ECO: a
-``LOAD`` that finds an earlier command waiting on the core's side of the load crossing
-completes with ``apb_pslverr`` instead of holding the bus (Register interface). The ECO
-added 13 gates and one register to release 1.2's routed database and moved no cell, so
-the outline, pins, grid and clock tree are those of release 1.2, and every figure below
-holds for both releases unless it names one (run records ECO 1 and Release 4). Release
-1.2 is layout l5e, layout l5 of run record Route 4 with the ECO stage that buffers the
-output ports (run record Views model), signed off by sign-off 6 and by the release runs
-of releases 1.1 and 1.2 (run records Release 2 and Release 3).
+These notes describe release 1.4, which is layout l6: the RTL as it stands in
+``rtl/``, taken through the whole flow from synthesis to GDS by ``make final gds
+power_sources`` at four threads, with the ECO stage that gives every output port used
+inside the block a buffer of its own. The outline is the one fixed at RTL freeze, and
+the pins and the supply feed points stand where they stood in release 1.3. At the
+ports, release 1.4 differs from release 1.3 in the four points that the interface
+document lists. Every figure below was measured on layout l6.
 
 Outline and keep-out
 --------------------
@@ -88,8 +86,7 @@ candidate stores C0 to C3.
 Clocks
 ------
 
-``clk`` and ``pclk`` are asynchronous to each other. The arrival figures are the mean
-clock arrival at the port registers, from the clock pin, in sign-off 4.
+``clk`` and ``pclk`` are asynchronous to each other.
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +95,34 @@ clock arrival at the port registers, from the clock pin, in sign-off 4.
      - Period, func
      - Period, shift
      - Uncertainty, setup and hold
-     - Arrival at port registers, SS / TT / FF
+     - Late arrival at the reference register, SS / TT / FF
      - Port-register spread from the mean, SS
    * - ``clk``
      - 0.952 ns
      - 10 ns
      - 30 ps, 10 ps
-     - 443.6 / 339.5 / 282.0 ps
-     - 26.1 ps (limit 47.6 ps)
+     - 467.4 / 357.8 / 296.5 ps
+     - 15.8 ps (limit 47.6 ps)
    * - ``pclk``
      - 10 ns
      - 10 ns
      - 300 ps, 10 ps
-     - 171.3 / 128.1 / 103.4 ps
-     - 8.7 ps
+     - 201.3 / 151.3 / 123.3 ps
+     - 3.3 ps (limit 500 ps)
 
-Cell and net delays carry a derate of 5% early and late, and the macros' arcs 10%. The
-largest clock-pin slew at the typical corner is 31.3 ps (limit 60 ps).
+The reference register of a clock is the register near its mean arrival from which the
+SDC of mode func counts the port delays. Its arrival from the clock port is read on the
+final database with extracted parasitics at each corner, in the port tables that ``make
+views`` writes. The early arrival of the ``clk`` reference is lower by 56.7, 44.9 and
+36.9 ps at SS, TT and FF. The spread is the largest distance of a port register's
+arrival from the mean over all registers of its clock (482.9 ps for ``clk`` and
+225.1 ps for ``pclk``), read at SS on the database after the clock tree by ``make
+check-clocks``. Its limit is 5% of the period or 30 ps, whichever is larger. The same
+check gives a clock-pin slew of at most 38.1 ps at the port registers at SS.
+
+Cell and net delays carry a derate of 5% early and late, and the macros' arcs 10%.
+Sign-off holds the clock-pin slew of every register to 60 ps at the typical corner.
+That figure was not measured on layout l6 for these notes.
 
 Port budgets
 ------------
@@ -166,11 +174,10 @@ of ``signoff/cdfa.toml`` and its limits.
      - held at 0
      - held at 1
 
-Margins at the ports of the closing layout (worst of every port, positive is met). The
-output figures are sign-off 6's. The input figures come from the port timing of the
-block under the mode's SDC with extracted parasitics that ``make views`` runs on the
-same database, because sign-off reports the input paths only where they are the worst of
-the block.
+The margins below are the worst of every port in mode func (positive is met). They come
+from the port tables that ``make views`` writes, in which the block is timed under the
+mode's own SDC with the parasitics that the layout tool extracts from the final
+database, the same extraction as the hand-off SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -181,130 +188,110 @@ the block.
      - FF
      - Worst path
    * - Input setup
-     - +36.1 ps
-     - +135.6 ps
-     - +188.2 ps
-     - ``axi_wready`` into the AXI write skid buffer
+     - -0.1 ps
+     - +115.0 ps
+     - +171.1 ps
+     - ``axi_wready`` into the AXI write skid buffer at SS and FF, ``axi_arready`` at TT
    * - Output setup
-     - +132.0 ps
-     - +207.4 ps
-     - +244.1 ps
-     - ``scan_out[14]`` at SS, ``scan_out[11]`` at TT and FF
+     - +89.1 ps
+     - +165.5 ps
+     - +187.1 ps
+     - ``scan_out[7]`` at SS, ``axi_wdata[25]`` at TT and FF
    * - Input hold
-     - +36.5 ps
-     - +22.6 ps
-     - +13.3 ps
-     - ``apb_pwdata[23]`` at SS and TT, ``apb_psel`` at FF
+     - +32.6 ps
+     - +19.3 ps
+     - +10.9 ps
+     - ``apb_pwrite`` at SS, ``apb_pwdata[25]`` at TT and FF
    * - Output hold
-     - +85.1 ps
-     - +56.3 ps
-     - +39.6 ps
-     - ``apb_pslverr``
+     - +47.4 ps
+     - +27.0 ps
+     - +7.2 ps
+     - ``byt_tdata[8]`` at SS and TT, ``byt_tdata[11]`` at FF
 
-Every input port therefore has at least 13.3 ps of hold margin beyond the 10 ps
-uncertainty at the fast corner (the scan inputs at least 15.7 ps), and the block's own
-worst hold is +6.5 ps (sign-off 6). The input rows are read from the port tables that
-``make views`` wrote in sign-off 6. An earlier version of this table gave input figures
-that the same tables on layout l5 do not contain, and was corrected.
-A flat timing of the chip can read hold inside a block a few picoseconds worse than the
-block alone, so the chip should keep its own margin at these ports.
+The input setup of ``axi_wready`` at SS misses by 0.1 ps in this timing of the filled
+database, and it is the block's worst setup path there. The ECO stage's own report, on
+the database before fill, gives +3.8 ps on the same path, and sign-off times the layout
+with its own extraction. A chip that times the block with the hand-off views therefore
+finds that input 0.1 ps short of its 520 ps budget at SS.
+
+Every input port has at least 10.9 ps of hold margin beyond the 10 ps uncertainty at
+the fast corner, the scan inputs at least 22.8 ps, and the block's worst hold in this
+timing is +5.9 ps at FF. A flat timing of the chip can read hold inside a block a few
+picoseconds worse than the block alone, so the chip should keep its own margin at these
+ports.
 
 Register interface
 ------------------
 
 Every register access completes within a fixed number of ``pclk`` cycles, at most seven
-wait states, so the block never holds a shared APB segment for longer (interface
-document, Registers). A ``LOAD`` write that finds an earlier command still waiting on
-the core's side of the crossing completes after five wait states with ``apb_pslverr``
-and is dropped, and sets no error or interrupt bit. Software then waits until
-``STATUS`` bit 5 (load held) reads 0, or for the earlier load's load done interrupt,
-and writes the command again. A load into the primary or refresh target of the frame
-that encodes is held until that encode and its save end, so the driver must keep
-feeding the replay stream while it waits to retry. A retry that is made to wait for a
-decision or for the end of the encode deadlocks the block, though not the bus.
+wait states while both clocks run, so the block never holds a shared APB segment for
+longer (interface document, Registers). A ``LOAD`` written while an earlier command
+still waits on the core's side of the load crossing completes with ``apb_pslverr``
+after five wait states and is dropped. The driver retries it by the rule that the
+interface document gives, which needs the replay stream to keep flowing while a load
+into the target of the encoding frame waits.
 
-This is the behaviour of release 1.3. In release 1.2 such a write waited with
-``apb_pready`` low until the earlier load started, up to the end of an encode, so
-software had to avoid a second ``LOAD`` while ``STATUS`` showed a load held.
+``SET_BASE`` keeps bits 31:9 of a base address and reads bits 8:0 as zero, so the chip's
+memory map must give each candidate set a 512-byte aligned base. Each set takes 24 KB
+(768 rows of 32 bytes), and the block reads and writes it in INCR bursts of 16 beats of
+32 bytes that then never cross a 4 KB boundary.
 
 Resets
 ------
 
 ``rst_n`` resets the core and ``presetn`` the register interface. Both are
 asynchronous, active low and sampled by two-flop synchronizers, so the clocks must run
-during a reset and a pulse shorter than two cycles of its clock can be missed. Each
-reset is also synchronized into the other domain.
+during a reset. Each reset, alone or with the other, must last at least the minimum
+length of the interface document (Resets), which is 50 ns in mode func and 160 ns in
+mode shift.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Minimum length
-     - In mode func
-     - In mode shift
-   * - ``rst_n``
-     - 5 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer
-     - 50 ns
-     - 160 ns
-   * - ``presetn``
-     - 5 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer
-     - 50 ns
-     - 160 ns
-
-No port accepts a transfer while the logic behind it is in reset. During and after a
-core reset ``tok_tready`` and ``rpl_tready`` stay low until both histogram sets are
-cleared (256 ``clk`` cycles after the reset ends) and the configuration image has
-arrived, and the AXI port drives no request. A ``LOAD`` write during a core reset
-completes with ``apb_pslverr``. The full effect of each reset is given in the interface
-document.
-
-The NoC bridge's AXI port must be reset with ``rst_n``, and it must drop every
-outstanding transfer before ``rst_n`` is released, because the block's AXI manager
-keeps no state of a burst across a reset.
+The two resets can be asserted and released in any order. After both, the core takes
+the APB copy of the configuration as its image, which is all zero after an APB reset,
+and the streams' ``tready`` rise once the histogram clear has ended. The top-level bench
+does not release ``presetn`` before ``rst_n`` (verification plan, Known gaps). During a
+core reset the register interface keeps answering, with the last status copies and
+``STATUS`` bit 6 set, so a driver can poll ``STATUS`` through it. The effect of each
+reset at every port, and the reset that the NoC bridge's AXI port needs, are given in
+the interface document (Resets).
 
 Power
 -----
 
 The supplies are taken at M7 points on a 40 um pitch, 95 for VDD and 114 for VSS on a
 lattice offset by half a pitch. Their coordinates are in ``signoff/cdfa.power.toml``,
-each on an M7 strap of its net. The grid uses M1 to M7 only, and its straps take 13.3%
-of the M6 tracks and 15.1% of the M7 tracks.
+each on an M7 strap of its net, and ``make power_sources`` writes the same points from
+the final database. The grid uses M1 to M7 only, and its straps take 13.3% of the M6
+tracks and 15.1% of the M7 tracks (``make check-grid
+CHECK_DEF=build/cdfa/final/cdfa.def``). The grid by layer and the feed points are given
+in the power-grid note.
 
-The block draws 349.8 mW on the bench's workload at the typical corner (sign-off 6),
-about 499 mA a rail at 0.7 V. This is an estimate, because 310.3 mW of it is the
-macros' power as the specification sets it. Its static drop is 2.62% on VDD and 2.56%
-on VSS (estimates), which leaves the chip 2.7 mV and 3.1 mV of the 3% a rail for its
-own distribution down to the feed points. The grid by layer, the feed points and the
-drop are given in the power-grid note (Power grid and static drop).
+Sign-off measures the block's power on the bench's workload and its static drop at
+the typical corner. Both are estimates, because about 310 mW of the power is the
+macros' as the specification sets it. Neither was measured on layout l6 for these
+notes.
 
 Scan and test
 -------------
 
-Every flip-flop except the 20 synchronizer flops is a scan flop, 24,219 in all in
-release 1.3 and 24,218 in release 1.2, on 16 chains from ``scan_in[k]`` to
-``scan_out[k]``. No chain mixes clocks, so there are no lockup latches. The register
-that release 1.3 adds (``u_apb_regs.load_reject_c``) is clocked by ``clk``, so it sits
-on chain 3 behind ``u_apb_regs.load_ack_c``.
+Every flip-flop except the 22 synchronizer flops is a scan flop, 24,203 in all, on 16
+chains from ``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, so there are no
+lockup latches.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops a chain, release 1.3
-     - Release 1.2
-   * - 0 to 2, 4 to 14
+     - Flops a chain
+   * - 0 to 6, 8 to 14
      - ``clk``
      - 1,557
-     - 1,557
-   * - 3
+   * - 7
      - ``clk``
      - 1,558
-     - 1,557
    * - 15
      - ``pclk``
-     - 863
-     - 863
+     - 847
 
 To shift, ``scan_en`` and ``test_mode`` are held high and both clocks run at 100 MHz,
 so a load of the longest chain takes 1,558 cycles (15.58 us). Every clock gate has
@@ -313,21 +300,18 @@ are held low. ``test_mode`` is not read by the logic. It is constrained in each 
 and kept for the chip's test controller.
 
 The scan stage writes the chain list, in order from ``scan_in`` to ``scan_out``, to
-``build/cdfa/scan/chains.txt``. ``make -f checks.mk check-chains`` traces every chain
-through the final netlist and holds it to that list (one clock a chain, every scan
-flop once, no synchronizer flop, no chain more than 10% over the even share, 1,514
-flops in release 1.3). It passed on the final netlists of both releases (run record
-ECO 1). ``make scan_sim``
-shifts a pattern through every chain of that netlist in simulation, and
-``make scan_sim_cut`` must fail on a chain cut in the middle.
+``build/cdfa/scan/chains.txt``. ``make check-chains`` traces every chain through the
+final netlist and holds it to that list (one clock a chain, every scan flop once, no
+synchronizer flop, no chain more than 10% over the even share of 1,513 flops), and it
+passes. ``make scan_sim`` shifts a pattern through every chain of that netlist in
+simulation, which passes, and ``make scan_sim_cut`` must fail on a chain cut in the
+middle.
 
 Hand-off views
 --------------
 
-The views of release 1.3 are built from the ECO's routed database by ``make eco-views``,
-under ``build/cdfa-eco/views``, and only they belong to release 1.3. ``make views``
-builds those of release 1.2 under ``build/cdfa/views`` from the frozen design's final
-database. Both sets have the same files. None of them is committed.
+The views of release 1.4 are built by ``make views`` from the final database, under
+``build/cdfa/views``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -366,28 +350,34 @@ database. Both sets have the same files. None of them is committed.
 Sign-off times both modes at all three corners, and takes power, static drop and
 clock slew at TT. One set of extraction rules serves every corner. The macros have a
 typical Liberty view only, so every path through a macro is an estimate at SS and FF.
-``make views`` also checks the views against each other and times the block's ports on
-the netlist and on its model.
+``make views`` also checks the views against each other, reads each hand-off SDC alone
+on the netlist and SPEF of its corner (``make check-handoff-sdc`` does the same for one
+named SDC), and times the block's ports on the netlist and on its model.
 
 An SDC's port delays count from the clock ports and include the block's clock arrival
 at its corner, which moves by about 170 ps from SS to FF, so each SDC must be used with
 the Liberty and SPEF of the same corner. The models must be timed with the SDC's
 derates applied, because their arcs carry none. The reset inputs ``rst_n`` and
 ``presetn`` must be timed on the netlist, because the model reads their bound, which
-ignores clock latency, as up to 390 ps looser. The output delays of a hand-off SDC are
-up to 29 ps tighter at SS and FF than sign-off's, because a number loses the clock
-reconvergence credit that the reference register shares with the launching one, and the
-inputs agree exactly.
+ignores clock latency, as up to 375 ps looser. The inputs of a hand-off SDC agree with
+the mode's SDC exactly. Its outputs are up to 31.2 ps tighter at SS, 22.9 ps at TT and
+21.6 ps at FF, because a number loses the clock reconvergence credit that the
+reference register shares with the launching one, so the worst output hold under the
+hand-off SDC is +2.8 ps at FF (``byt_tdata[11]``).
 
-Every data input has a buffer at its pin, and every output port whose value is also
-used inside the block is driven by a buffer of its own, so that the port net carries
-only that buffer and the port. The load outside therefore changes no internal path. On
-the closing layout (l5e, which is l5 with the ECO stage, views built by ``make views``
-at 8 threads) the model and the netlist agree within 4.4 ps at every data port and
-corner, against the check's 5 ps. Before the output buffers were added, the model read
-the ``rpl_tvalid`` input's setup 16.9 ps worse than the netlist at SS, because the
-model writer loads the outputs harder than the SDC while it characterises the inputs,
-and ``rpl_tvalid`` meets the net of ``rpl_tready`` in its first gate (run record Views model).
+Every data input drives one buffer at its pin (an inverter for ``axi_rvalid``), and
+every output port whose value is also used inside the block is driven by a buffer of
+its own, so that the port net carries only that buffer and the port. The load outside
+therefore changes no internal path. On layout l6, with the views built at three
+threads, the model and the netlist agree within 1 ps on 1,599 to 1,716 of the ports'
+1,768 setup and hold checks at each corner, but three inputs differ by more than the
+check's 5 ps: ``scan_in[13]`` by up to 8.1 ps, ``scan_in[4]`` by 5.8 ps and
+``axi_rdata[3]`` by 5.9 ps. The model reads their setup tighter and their hold looser
+than the netlist, so ``make views`` fails its model check. ``make model-probe``, with
+these three inputs named, finds the model's first table point equal to the timer's at
+every corner, so the offset lies in the tables' other points or in how the timer reads
+them. Its cause was not traced. These inputs should be timed on the netlist, where
+their hold margin is at least 39.4 ps at every corner.
 
 Seven-layer technology
 ----------------------
@@ -414,25 +404,27 @@ any via or rule that refers to one, or routing layers other than M1 to M7.
 kit's own LEF must fail the check with M8 and M9 named, and a derived LEF with
 ``VIA78`` put back must fail as well. The derived LEF must pass, and its M1, M4, M7 and
 V6 layers must equal the kit's byte for byte, with ``M7_M6`` still present. All four
-passed when this note was written.
+pass.
 
 Open and estimated items
 ------------------------
 
-- The hand-off SDCs' output delays are up to 51 ps tighter at SS than the sign-off SDC's
-  (``axi_awaddr``), because a number loses the clock reconvergence credit. They are safe
-  to use, and the difference is the chip's to recover by timing the block flat.
-- Global route leaves overflow against the adjusted capacity, on edges with free raw
-  tracks, and detailed routing ends with no violation (run record Route 4).
-- The power (349.8 mW) and the static drop rest on the 3.5 mW a macro that the
-  specification sets as an estimate and on the macros' typical-only Liberty view.
+- The input setup of ``axi_wready`` at SS is -0.1 ps in the port timing of ``make
+  views`` (Port budgets).
+- ``make views`` fails its model check at three inputs, by up to 8.1 ps against 5 ps
+  (Hand-off views).
+- The hand-off SDCs' output delays are up to 31.2 ps tighter at SS than the mode's SDC.
+  They are safe to use, and the difference is the chip's to recover by timing the block
+  flat.
+- The route stage's last global route, after repair, leaves 1,695 tracks of overflow
+  against the adjusted capacity on 1,607 gcell edges, all with free raw tracks, and
+  detailed routing ends with no violation.
+- The power and the static drop rest on the 3.5 mW a macro that the specification sets
+  as an estimate and on the macros' typical-only Liberty view.
 - Paths through the macros are estimates at SS and FF, because the macros have a
   typical view only, derated by 10%.
-- The DRC check ran the kit's deck on 301 of the die's 1,505 windows and judges no
-  marker of the 14 rules that stock blocks also break. The kit has no antenna rules,
-  so antennas are not checked. LVS traced the GDS's metal and vias to the cells' pins
-  without device extraction, and takes the macros as their LEF pins.
-- The RTL equivalence check of sign-off 6 rests 208 of 79,890 compare points on random
-  cycles instead of a proof.
-- The synthesized block has 111,656 cells at S = 8, well above the requirements'
+- The kit has no antenna rules, so antennas are not checked. The DRC check runs the
+  kit's deck on part of the die's windows, and LVS traces the GDS's metal and vias to
+  the cells' pins without device extraction and takes the macros as their LEF pins.
+- The synthesized block has 111,937 cells at S = 8, well above the requirements'
   estimate (specification, Planned size).
