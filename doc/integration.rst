@@ -7,13 +7,13 @@ at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for sca
 ports and registers are specified in the interface document, and the floorplan,
 clocking and resets in the specification.
 
-These notes describe release 1.4, which is layout l6: the RTL as it stands in
+These notes describe release 1.4, which is layout l7: the RTL as it stands in
 ``rtl/``, taken through the whole flow from synthesis to GDS by ``make final gds
 power_sources`` at four threads, with the ECO stage that gives every output port used
 inside the block a buffer of its own. The outline is the one fixed at RTL freeze, and
 the pins and the supply feed points stand where they stood in release 1.3. At the
 ports, release 1.4 differs from release 1.3 in the four points that the interface
-document lists. Every figure below was measured on layout l6.
+document lists. Every figure below was measured on layout l7.
 
 Outline and keep-out
 --------------------
@@ -122,7 +122,7 @@ check gives a clock-pin slew of at most 38.1 ps at the port registers at SS.
 
 Cell and net delays carry a derate of 5% early and late, and the macros' arcs 10%.
 Sign-off holds the clock-pin slew of every register to 60 ps at the typical corner.
-That figure was not measured on layout l6 for these notes.
+That figure was not measured on layout l7 for these notes.
 
 Port budgets
 ------------
@@ -267,7 +267,7 @@ in the power-grid note.
 
 Sign-off measures the block's power on the bench's workload and its static drop at
 the typical corner. Both are estimates, because about 310 mW of the power is the
-macros' as the specification sets it. Neither was measured on layout l6 for these
+macros' as the specification sets it. Neither was measured on layout l7 for these
 notes.
 
 Scan and test
@@ -368,7 +368,7 @@ hand-off SDC is +2.8 ps at FF (``byt_tdata[11]``).
 Every data input drives one buffer at its pin (an inverter for ``axi_rvalid``), and
 every output port whose value is also used inside the block is driven by a buffer of
 its own, so that the port net carries only that buffer and the port. The load outside
-therefore changes no internal path. On layout l6, with the views built at three
+therefore changes no internal path. On layout l7, with the views built at three
 threads, the model and the netlist agree within 1 ps on 1,599 to 1,716 of the ports'
 1,768 setup and hold checks at each corner, but three inputs differ by more than the
 check's 5 ps: ``scan_in[13]`` by up to 8.1 ps, ``scan_in[4]`` by 5.8 ps and
