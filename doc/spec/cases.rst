@@ -81,7 +81,7 @@ follow them too.
 - A replay token in error is dropped with its ``start`` and ``end`` bits, so a token
   that opens or closes a tile must not be in error. The model rejects such a case.
 - A token in error is counted in ``ERRORS`` on each stream that carries it, so the
-  ``errors`` case adds 40 to the count.
+  ``errors`` case adds 42 to the count.
 - Tile numbers are unique within a frame.
 - A frame may be empty: its header beat has ``tok_tlast`` set. Its replay is one beat
   with ``rpl_tkeep`` zero and ``rpl_tlast`` set. The sweep gives every loaded set a total
@@ -159,13 +159,16 @@ distributions (C1 to C3) and a mildly skewed default (C0), with zero counters.
        lowest.
    * - ``errors``
      - C0 to C2
-     - 3
+     - 5
      - Frame 0 has ten tokens in error in each of its two tiles (20 on each stream):
        index not below the count, row above 767, symbol not below the alphabet, and
        alphabets of 0, 1 and 17. Refresh is allowed into C1, so refresh is clear and C1 is
        no longer loaded. Frame 1 has a header error. Frame 2 has 66,000 tokens in two
        tiles of 33,000 (33,000 beats on each stream), 65,890 of them on row 150 symbol 1,
-       so that count saturates at 65,535.
+       so that count saturates at 65,535. Frames 3 and 4 have header 0x37 (mask 7,
+       ``refresh_allowed`` clear, target 3) and two tiles of 40 tokens, and tile 0 of
+       frame 4 has one more token, in error (index not below the count). Both frames
+       choose C0 with the target zero, and frame 4 has a token error.
    * - ``drain_race``
      - C0 to C2
      - 1
