@@ -27,7 +27,8 @@ Structure
        the bench can move, with random latency per burst, ready and valid gaps, stall
        windows and SLVERR injection per set
    * - ``cdfa_tb_apb_manager``
-     - APB4 manager, one access at a time, with a time-out
+     - APB4 manager, one access at a time, with the wait-state limit of each access and a
+       time-out
    * - ``cdfa_tb_reset_checker``
      - Port checks while ``rst_n`` is low and during the 256-cycle clear after it
 
@@ -53,8 +54,12 @@ writes and ``IRQ_ENABLE`` bit 0, runs the case's loads (each one waited for thro
 ``STATUS``, except in the ``refresh``, ``drain_race`` and ``first_touch`` runs, which
 write them back to back), and then offers the token stream continuously. The replay of
 frame N is offered once the bench has read frame N's decision, so that no decision can
-be overwritten before it is read. The ``refresh`` run offers it one frame earlier
-(Queued loads).
+be overwritten before it is read.
+
+Every ``LOAD`` write follows the retry rule (interface document, Registers). After
+``apb_pslverr`` the bench reads ``STATUS``, polls until bit 6 reads 0 if the core was in
+reset and until bit 5 reads 0 otherwise, and writes the command again. A command not
+taken after 40 rejected writes fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +84,12 @@ be overwritten before it is read. The ``refresh`` run offers it one frame earlie
        ``wlast`` on the sixteenth beat, address and data held while waiting. No read or
        write burst may cross a 4 KB boundary.
    * - APB
-     - No access may end with ``apb_pslverr`` unless the run expects it, and no access
-       may take more than 200,000 ``pclk`` cycles.
+     - Every access within its longest wait in the interface document's table: two wait
+       states for a read and a plain write, seven for ``SET_BASE`` and ``MAP``, and five
+       for a ``LOAD``. A breach is reported in the cycle in which the limit is passed,
+       because a write that waits on the core may never end, and each run prints the
+       longest wait of each kind. No access may end with ``apb_pslverr`` unless the run
+       expects it, and an access still waiting after 200,000 ``pclk`` cycles fails.
    * - Token stream stops
      - Whenever a beat is offered and refused for 1,000 cycles, the beat taken eleven
        beats before must be the header of a frame whose set is not yet known to be clear
@@ -120,14 +129,13 @@ Runs
      - ``SET_BASE[2]`` written 0x1000_0FE0 after the case's writes, with C2 at
        0x1000_0E00 in the memory model. The case's three ``LOAD`` writes back to back.
        Four-tile frame with the update tile followed by another tile on lane 0, byte
-       stream ready 60% of cycles, a load of the target during the encode with a
-       ``LOAD`` of C0 written behind it, and the replay of frame 1 offered with that of
-       frame 0
+       stream ready 60% of cycles, and a load of the target during the encode with a
+       ``LOAD`` of C0 written once ``STATUS`` shows it held
      - ``SET_BASE[2]`` reads 0x1000_0E00, 48 read bursts for each ``LOAD`` in the order
        written, each from its set's base as the register reads, and every loaded set
        marked loaded, saved context, load held until the save ends, the ``LOAD`` of C0
-       complete only after the save's 48 write responses, and 96 bursts for the two
-       loads, the target's first
+       rejected at first and taken only after the save's 48 write responses, with replay
+       beats taken meanwhile, and 96 bursts for the two loads, the target's first
      - 3, 16, 18, 19
    * - ``candidates``
      - candidates
@@ -347,8 +355,9 @@ Queued loads
 ------------
 
 Three runs write ``LOAD`` commands back to back, each as soon as the write before it
-has completed, so that every write waits while the command before it is held (Requests
-that meet). The AXI model records each read address. The bursts since the first write
+has been taken. A write that finds the command before it still waiting on the core's
+side of the crossing is rejected and written again by the retry rule (Checks of every
+run). The AXI model records each read address. The bursts since the first write
 must be 48 for each load, in the order written, each load reading rows 0 to 767 from its
 set's base address. The queue is finished once every burst has been requested and
 ``STATUS`` shows no load active or held and every set of the queue loaded. ``STATUS``
@@ -363,13 +372,13 @@ loaded and then not loaded while a load runs, because the start of a load clears
 set's loaded bit (Context store, Loaded bits). A load lasts about 110 ``pclk`` cycles and
 the status crossing at most about 14.
 
-In the ``refresh`` run a ``LOAD`` of C0 is also written behind the load of the refresh
-target during the encode of frame 0. The target's load is held until the save ends, so
-the write of C0 must not complete before the AXI model has given the save's 48 write
-responses. That write holds the APB bus until the held load starts. When the sweep of
-frame 1 starts first, as it does in the run, the load of C2, which frame 1 takes as its
-primary, waits for the encode of frame 1. The bench could not read frame 1's decision
-meanwhile, so the run offers the replay of frame 1 together with frame 0's.
+In the ``refresh`` run the load of frame 0's refresh target is written during the
+encode and held until the save ends. Once ``STATUS`` shows it held, the run writes a
+``LOAD`` of C0, which finds the target's command waiting and must be rejected. Its retry
+can be taken only once the held load has started, so after the AXI model has given the
+save's 48 write responses. The run fails if the write is taken at once, if no replay
+beat is taken while it waits for its retry, if it is taken before the save's responses,
+or if the two loads do not read 96 bursts in the order written.
 
 Status copies during a core reset
 ---------------------------------
@@ -390,84 +399,28 @@ read as before the ``LOAD``. The offsets are 6 to 18 in steps of two and 38 to 5
 of three, and the run prints each as measured from the beat to the fall of ``rst_n``
 (one more than set).
 
-Port faults of release 1.3
---------------------------
+Register unit testbench
+-----------------------
 
-Each check below fails on the RTL of release 1.3 (commit ``1e47b4e``) with the present
-benches, and passes on the present RTL.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Run or case
-     - Result on release 1.3
-   * - No burst across a 4 KB boundary, ``SET_BASE`` bits 8:0 read as zero
-     - ``refresh``, register unit testbench
-     - ``SET_BASE[2]`` reads 0x1000_0FE0, and bursts 0, 8, 16, 24, 32 and 40 of each
-       load of C2 and of its save cross a 4 KB boundary. The unit testbench reads
-       0x0010_81E0.
-   * - Image after both resets with ``rst_n`` released first
-     - ``both_resets``, case g
-     - ``tok_tready`` still low 4,000 cycles after ``presetn`` at all eight lags, and no
-       image in the core 40 ``pclk`` cycles after ``presetn``
-   * - Status copies during a core reset
-     - ``core_reset``, case h
-     - ``STATUS`` 0x040 with ``DECISION`` and ``SWEEP_CYCLES`` zero at 5 of the 13
-       offsets (11 to 19 as measured), and 63 of the 854 checks of case h failed (offsets
-       6 to 26)
-   * - ``DECISION`` target zero unless ``refresh_allowed`` is set without a header error
-     - ``errors``
-     - Target 3 in frames 3 and 4
-
-Release 1.3 bench
------------------
-
-The bench of release 1.3 is the frozen bench with the changes of the ECO patch
-(``eco/cdfa.patch``), which make applies to a copy under ``build/cdfa-eco/src``
-together with the RTL change. The sections above describe the frozen bench. In release
-1.3 a ``LOAD`` that finds a command waiting on the core's side of the crossing completes
-with ``apb_pslverr`` (interface document, Registers), and the patch changes the benches
-as follows.
-
-The APB manager holds every access of every run to the wait-state table: two wait
-states for a read and a plain write, seven for ``SET_BASE`` and ``MAP``, and five for a
-``LOAD`` with ``apb_pstrb[0]`` set. A breach is reported in the cycle in which the limit
-is passed, because a write that waits on the core may never end, and each run prints the
-longest wait of each kind. The ``LOAD`` driver follows the retry rule. After
-``apb_pslverr`` it reads ``STATUS``, polls until bit 6 reads 0 if the core was in reset
-and until bit 5 reads 0 otherwise, and writes the command again. A command not taken
-after 40 rejected writes fails the run. The queued loads of ``refresh``, ``drain_race``
-and ``first_touch`` now meet rejections (2, 2 and 3 in the runs of the patched copy),
-and their burst checks judge the order as before.
-
-The ``refresh`` run no longer offers the replay ahead of the decisions, so the replay of
-frame F is released only after the bench has read frame F's decision. Once ``STATUS``
-shows the refresh target's load held, the run writes the ``LOAD`` of C0. The run fails
-if that write is taken at once, if no replay beat is taken while it waits for its retry,
-if it is taken before the save's 48 write responses, or if the two loads do not read 96
-bursts in the order written. On release 1.3 the write of C0 was rejected once and taken
-after the save with 80 replay beats taken meanwhile. On the RTL of release 1.2, with the
-same bench, the run fails. The third queued ``LOAD`` reached six wait states (it ended
-after 100), the ``LOAD`` of C0 breached the limit and never ended, and the watchdog
-expired with frame 1's decision unread and the replay stopped at beat 236 of 316.
-
-The register unit testbench drives its pins 1 ns after a ``pclk`` edge, because
-Verilator makes the delayed assignments of an initial block take effect at once and the
-pin registers raced them. A monitor at the pins holds every access to the table row that
-applies, including two wait states for a ``LOAD`` that finds the core in reset or has
-``apb_pstrb[0]`` clear. Its directed cases a to e are those of the design review (LOAD
-answer), and the context store's unit testbench holds the sixth. Cases g and h hold the
-image after both resets and the status copies during a core reset. Each prints its count
-of passed and failed checks. Before the cases, a write of 0x0010_81FF to ``SET_BASE[2]``
-must read back as 0x0010_8000 and reach the core's image as that value.
+The register unit testbench (``make unit-apb-regs``) runs ``cdfa_apb_regs`` with both
+reset synchronizers and a stand-in for the context store. It drives its pins 1 ns after
+a ``pclk`` edge, because Verilator makes the delayed assignments of an initial block
+take effect at once and the pin registers raced them. A monitor at the pins holds every
+access to the row of the wait-state table that applies, including two wait states for a
+``LOAD`` that finds the core in reset or has ``apb_pstrb[0]`` clear. Before the cases, a
+write of 0x0010_81FF to ``SET_BASE[2]`` must read back as 0x0010_8000 and reach the
+core's image as that value. Cases a to e are those of the design review (LOAD answer),
+and the context store's unit testbench holds the sixth. Cases g and h hold the image
+after both resets and the status copies during a core reset, and case i the image when
+``presetn`` falls just after a core reset. Each case prints its count of passed and
+failed checks, and the table gives the count of a passing run.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Stimulus and check
-     - Checks passed
+     - Checks
    * - a
      - Two ``LOAD`` writes back to back, the first command held 0 to 240 ``clk``
        cycles so that its load starts around the second request's arrival and the APB
@@ -511,14 +464,29 @@ must read back as 0x0010_8000 and reach the core's image as that value.
        ``DECISION`` and ``TOTAL_LO[0]``, read one after the other from the reset's first
        ``pclk`` edge, keep their last values.
      - 854
+   * - i
+     - A core reset of its minimum length, then ``presetn`` falling 0 to 40 ns after
+       ``rst_n`` rises, in steps of 0.5 ns, and held for its minimum length, with no
+       access after, at ``clk`` periods of 0.952, 1.5 and 2 ns. Each round first writes
+       ``MAP[7]`` and ``SET_BASE[1]``. Within 4 Tp + 4 Tc of the rise of ``presetn`` the
+       core must hold an image, either the written one or the all-zero APB copy, and the
+       written one if it held an image when ``presetn`` fell. No later image may replace
+       it, and each period must give both outcomes.
+     - 1,947
 
-On the RTL of release 1.2 the register unit testbench fails cases a (508 failed) and b
-(21), and stops at its watchdog in case c, where a ``LOAD`` behind a command held
-without end waits with ``apb_pready`` low. Case f fails twice there. Each new check was
-also seen to fail on a scratch copy of the patched RTL with one fault planted: the
-reject flag stuck at 0, a request taken in the cycle in which the held load starts, a
-``LOAD`` not refused during a core reset, the waiting command cleared by an APB reset,
-``apb_pstrb[0]`` ignored, and the limits set one lower.
+Case i aims at the ``pclk`` cycle in which the APB side starts the image that a core
+reset leaves owed. If ``prst`` rises on the edge that starts it, the core's copies of
+``prst`` and of the request arrive together, the core takes nothing, and the image must
+follow ``presetn``. That window is one ``pclk`` cycle wide, and its place among the
+offsets depends on the phase of ``pclk`` against the release of ``rst_n``, so the sweep
+crosses it at every period. The bound follows the specification's description of the
+crossing, with Tp and Tc the ``pclk`` and ``clk`` periods. ``prst`` falls within 3 Tp of
+the rise of ``presetn``, the APB side raises the request in the next cycle (1 Tp), the
+core's synchronizer passes it within 3 Tc, and the core takes the image in that cycle,
+so ``cfg_valid`` rises within 4 Tp + 4 Tc (43.8, 46.0 and 48.0 ns at the three periods).
+Each round's written values tell the kept image from the all-zero one, so a second image
+after the APB reset shows at the core's ports. The case runs ``clk`` at each period in
+turn and returns it to 0.952 ns.
 
 Four-state runs
 ---------------
@@ -526,16 +494,9 @@ Four-state runs
 The runs are also run in the four-state simulator, from the bench's file list with the
 kit's sequential cells and without their timing blocks (``make bench-four-state``, in
 ``make ci`` and among the whole sign-off's own checks; a file list without the token
-intake fails all twelve). The eleven runs as they stood
-before ``first_touch`` and the checks of the second mutant draw passed there on the RTL
-of commit ``e72c80f`` with seed 1, with the workload's ``lane_rate`` at 1.0000 as in
-Verilator, and the ten runs before ``drain_race`` had given the same figures as in
-Verilator on the earlier RTL. All twelve runs of the present bench, with the 4 KB check,
-the staggered releases and the status copies during a core reset, pass there with seed 1
-on the present RTL. Each takes as many cycles as in Verilator except ``refresh``,
-``both_resets`` and ``backpressure``, which end after 25,692, 233,833 and 83,728 cycles
-there, against 25,702, 235,146 and 82,919 in Verilator, because the two simulators draw
-different random values from the same seed.
+intake fails all twelve). The two simulators draw different random values from the
+same seed, so a run with random traffic or random latencies can take a different number
+of cycles in each.
 
 Design review coverage
 ----------------------
@@ -591,13 +552,12 @@ Design review coverage
      - ``both_resets``
    * - 29 to 34 LOAD answer cases
      - Register unit testbench cases a to e, context store unit testbench case f
-       (release 1.3 bench)
    * - 35 retry that holds the replay back
-     - ``refresh`` (release 1.3 bench)
+     - ``refresh``
    * - 36 benches expecting the wait of release 1.2
-     - every run's wait-state limits (release 1.3 bench)
+     - every run's wait-state limits, register unit testbench
    * - 37 reject flag crossing without an enable
-     - the sign-off command's crossing check of the ECO configuration
+     - the sign-off command's crossing check
 
 Layout checks
 -------------
@@ -679,7 +639,7 @@ Known gaps
   judged.
 - Both resets with ``presetn`` released before ``rst_n`` are not run. Every run starts
   with both released in the same instant, and the other runs of both resets release
-  ``rst_n`` first.
+  ``rst_n`` first, as do cases g and i of the register unit testbench.
 - The start state of the design is random only as far as traffic makes it. Starts from
   all ones and from random flip-flop values are left to gate simulation.
 - The order of the two lanes' byte beats is checked only after the backpressure run's
@@ -691,28 +651,26 @@ Known gaps
   ports of ``cdfa`` and is tested only in the histogram's unit testbench (Surviving
   mutants).
 - A load during an encode is checked only for the refresh target, not for the primary.
-- In release 1.3 the top-level bench holds each access to the limit of its kind, seven
-  wait states for every configuration write and five for every ``LOAD``. The shorter
-  rows of the table (no image transfer, a ``LOAD`` during a core reset) are applied only
-  by the register unit testbench, and the seven-wait row is reached at the top only in
-  ``both_resets``.
+- The top-level bench holds each access to the limit of its kind, seven wait states for
+  every configuration write and five for every ``LOAD``. The shorter rows of the table
+  (no image transfer, a ``LOAD`` during a core reset) are applied only by the register
+  unit testbench, and the seven-wait row is reached at the top only in ``both_resets``.
 - The register unit testbench's case a reads the crossing's own signals to place the
   held load's start against the request's arrival, so it follows their names.
 - A ``LOAD`` written in the first ``pclk`` cycle after ``rst_n`` rises was taken in all
   11 phases of case b, so the refusal that the specification allows there was never
   seen. Which answer a ``LOAD`` with ``apb_pstrb[0]`` clear gets during a core reset is
   not specified and not checked.
-- Two faults planted in scratch copies of the patched register block passed every
-  bench: ``pending`` without its ``answered`` term, and the APB side raising a load
+- Two faults planted in scratch copies of the register block pass the register unit
+  testbench: ``pending`` without its ``answered`` term, and the APB side raising a load
   request before its copy of the acknowledge has fallen. Whether either can change what
   the ports show at other spacings of the accesses was not settled.
-- A core reset that kept the waiting command passed case b, because ``load_set`` resets
+- A core reset that keeps the waiting command passes case b, because ``load_set`` resets
   to 0 and the kept command looks like the next ``LOAD`` of set 0. The older reset loop of
   the same testbench catches it.
 - In the ``refresh`` run the held load of frame 0's refresh target starts only after
-  frame 1's decision has been read and its replay released, on both releases. That is
-  why release 1.2 deadlocks once the replay is no longer offered ahead. Whether the
-  design must behave so was not traced.
+  frame 1's decision has been read and its replay released. Whether the design must
+  behave so was not traced.
 - A stop of the token stream is judged only after 1,000 cycles. Where the header eleven
   beats back is not yet known to be let through and a later header stands closer, the
   bench cannot tell which of them waits, so the count is then judged only at the held
