@@ -865,7 +865,8 @@ design with the default seed and seeds 1 to 3.
    * - 93, 100
      - Histogram, ``random`` run, unchanged
    * - 102
-     - APB registers, unchanged: a second LOAD waits until the first is taken
+     - APB registers, cases a to e: a ``LOAD`` completes only once the core has
+       answered it, with ``apb_pslverr`` when an earlier command still waits
    * - 108
      - Cost engine, ``+refuse`` phase: the histogram takes the swept set's half rows and
        holds the last clear for six cycles; exactly one ``sweep_done``
@@ -899,9 +900,9 @@ rule of the specification or the interface document (run record Mutants 3).
      - ``refresh``, ``drain_race``, ``first_touch``
      - ``LOAD`` writes back to back read 48 bursts each in the order written and leave
        their sets loaded, and a ``LOAD`` written behind the held load of the refresh
-       target completes only after the save (Requests that meet, a ``LOAD`` write while
-       an earlier command is still held). The mutant reads 96 bursts of 144, 192 and
-       240, and its ``LOAD`` of C0 completes with none of the save's responses in.
+       target is refused, and its retry taken only after the save (Requests that meet,
+       a ``LOAD`` write while an earlier command is still held). The mutant reads 96
+       bursts of 144, 192 and 240.
 
 Behaviour without effect at the ports
 -------------------------------------
