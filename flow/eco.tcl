@@ -42,6 +42,24 @@ foreach bterm [$block getBTerms] {
 }
 puts "output ports that share their net with logic: [llength $shared]"
 
+# Timing repair removes buffers, port buffers among them, and can leave a gate driving an output port.
+# Sign-off wants a buffer or an inverter at every port that switches, so such a port gets one too.
+set gated {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { continue }
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [lsearch -exact $shared [$bterm getName]] >= 0} { continue }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|INV|HB|DFF|SDF)} [$master getName]]} {
+            lappend gated [$bterm getName]
+        }
+    }
+}
+puts "output ports driven by a gate: [llength $gated] ([join $gated])"
+set shared [concat $shared $gated]
+
 # only the new buffers may move
 set locked {}
 foreach inst [$block getInsts] {
