@@ -92,3 +92,7 @@ netlist by more than its 5 ps bound at three inputs, ``scan_in[13]`` by up to 8.
 slack, so ``make views`` ends with an error. ``make model-probe`` passes for those inputs
 too. The cause of the difference was not traced, and no layout change was tried for
 either.
+
+After sign-off 7 the port-buffer stage also buffers ``byt_tlast``, which a gate drove
+(run record Sign-off 7). The routed database before that stage is the one above, and
+the figures above were taken before the change.
