@@ -31,7 +31,7 @@ had failed on the layout, and wrote no figures.
 ``NOR2x1`` driving the port, where every other output has a buffer or an inverter. The
 port-buffer stage buffered only output ports whose net also feeds logic inside. It now
 also buffers every output port whose driver is not a buffer, an inverter or a flop
-(commit ``e087d36``). On l7 that is ``byt_tlast`` alone. The stage was run again on the
+(commit ``35c982d``). On l7 that is ``byt_tlast`` alone. The stage was run again on the
 same routed database, with 0 router violations, ``byt_tlast`` at +287.1 ps and the same
 M7 feed points, and a second build gave the same routed DEF (SHA-256
 ``06bcf6609a3eade3...``).
