@@ -6,10 +6,9 @@ or M9. Followpin rails on M1 and M2 feed the rows, M5 straps run over the logic 
 over every macro, and a mesh of M6 and M7 straps spreads the current from the M7 feed
 points. The grid is built by ``flow/grid.tcl`` with the strap sizes that
 ``scripts/floorplan.py`` plans. The figures below are counted in the routed database
-of route 3 (``build/cdfa/final/cdfa.def`` of that build), whose grid the closing layout
-l5 repeats from the same floorplan, and the drop and power come from sign-off 6, the
-closing run on l5e, which is l5 with 83 port buffers added by ECO and gives the same
-drop and power as sign-off 5 on l5 (run record Sign-off 6).
+of route 3 (``build/cdfa/final/cdfa.def`` of that build), whose grid layout l7 of
+release 1.4 repeats from the same floorplan, and the drop and power come from sign-off
+8 on l7.
 
 Grid by layer
 -------------
@@ -115,7 +114,7 @@ over the points.
 Static drop
 -----------
 
-Sign-off 6 ran the static drop on the routed grid at the typical corner (0.7 V), with
+Sign-off 8 ran the static drop on the routed grid at the typical corner (0.7 V), with
 the workload's power and ideal supplies at the feed points. Both figures are estimates,
 because most of the power is that of the macros, whose abstracts carry no power.
 
@@ -128,18 +127,18 @@ because most of the power is that of the macros, whose abstracts carry no power.
      - Share of the 3% limit
      - Left for the chip
    * - VDD
-     - 2.62%, 18.4 mV (estimate)
-     - ``u_store_c3`` macro 3 at (311.5, 204.8)
-     - 87%
-     - 0.38%, 2.6 mV
+     - 2.63%, 18.4 mV (estimate)
+     - ``u_store_c0`` macro 3 at (152.4, 204.8)
+     - 88%
+     - 0.37%, 2.6 mV
    * - VSS
      - 2.56%, 17.9 mV (estimate)
-     - ``u_store_c1`` macro 3 at (205.4, 204.8)
+     - ``u_store_l1`` macro 0 at (381.7, 120.2)
      - 85%
      - 0.44%, 3.1 mV
 
-The drop rests on 349.8 mW, the power of the bench's workload at the typical corner
-(estimate, sign-off 6). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
+The drop rests on 349.6 mW, the power of the bench's workload at the typical corner
+(estimate, sign-off 8). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
 per macro that the specification sets as an estimate added to about 2.97 mW of clock
 and leakage power in the macro's typical-only Liberty view. Counting both is
 pessimistic and was kept on purpose (design review, finding 14). The remaining 39.0 mW
