@@ -430,7 +430,8 @@ Requests that meet at the candidate sets
      - If the schedule were broken, port 0 would win and the sweep's read would wait
        for its grant.
    * - AXI load and lane reads or writes
-     - Yes, for a set other than the primary and the target, which are held.
+     - Yes, for a set other than the primary and, when refresh is set, the target, which
+       are held.
      - They share the issue stage in turns and touch different stores. A lane never
        reads the set that is loading.
    * - AXI load and refresh

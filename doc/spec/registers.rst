@@ -158,4 +158,5 @@ reset the core sends its cleared status, so that ``DECISION``, the totals and th
 counters read zero until the next decision, and ``STATUS`` bits 5:0 and 8 start from
 zero.
 ``ERRORS`` and ``IRQ_STATUS`` keep their bits. ``STATUS`` bit 7 is set from a
-configuration write until the core has acknowledged the image.
+configuration write until the core has acknowledged the image, and after a write during a
+core reset only once the reset has ended, while the image crosses.
