@@ -90,6 +90,68 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 
+# Input ports whose wire runs far into the block, since timing repair took their pin buffers away, get a buffer
+# beside the pin. The block's timing model loads such a port with the wire's whole capacitance at the pin, which
+# overstates the outside driver's delay against the routed wire (8.1 ps at scan_in[13], 150 um of wire, on
+# layout l7). With the buffer the outside driver sees one short wire, and the long one lies inside the model.
+set far_input_um 60
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set clock_ports {clk pclk}
+set far {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} { continue }
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] <= $far_input_um * $dbu} { continue }
+    lappend far [$bterm getName]
+}
+puts "input ports with over $far_input_um um of wire: [llength $far] ([join $far])"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+set touched {}
+foreach name $far {
+    set bterm [$block findBTerm $name]
+    set old_net [$bterm getNet]
+    set loads {}
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [get_pins [$iterm getName]] }
+    }
+    # two microns inside the die from the middle of the pin, on the side that the pin lies on
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set step [expr {2.0 * $dbu}]
+    set sides [list [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}]]
+    switch [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]] {
+        0 { set x [expr {$x + $step}] }
+        1 { set x [expr {$x - $step}] }
+        2 { set y [expr {$y + $step}] }
+        3 { set y [expr {$y - $step}] }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name port_in_buffer -net_name port_in_net
+    lappend touched $old_net [$block findNet [get_full_name [get_nets -of_objects [lindex $loads 0]]]]
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
 set route_args [list -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 detailed_route {*}$route_args
 check_placement
@@ -105,7 +167,7 @@ report_tns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-foreach name $shared {
+foreach name [concat $shared $far] {
     report_checks -through [get_ports $name] -path_delay max -digits 1 -format end >> $report
 }
 report_design_area >> $report
