@@ -8,5 +8,6 @@ unit-apb-regs: $(APB_REGS_BUILD)/Vcdfa_apb_regs_tb
 	grep -q '^BENCH PASS' $(APB_REGS_BUILD)/run.log
 
 $(APB_REGS_BUILD)/Vcdfa_apb_regs_tb: $(APB_REGS_RTL) tb/unit/cdfa_apb_regs_tb.sv
+	mkdir -p $(dir $@)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2 \
 	  --top-module cdfa_apb_regs_tb -Mdir $(APB_REGS_BUILD) $(APB_REGS_RTL) tb/unit/cdfa_apb_regs_tb.sv
