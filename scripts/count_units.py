@@ -44,6 +44,7 @@ UNATTRIBUTED = "Logic that drives nothing"
 LAYOUT_KINDS = [
     ("Repair buffers and remapped gates", r"(rebuffer|remap|load_slew|input|output|split|wire|max_length|max_cap)\d+$"),
     ("Hold buffers", r"hold\d+$"),
+    ("Port buffers of the ECO stage", r"port_(in_)?buffer\d+$"),
     ("Clock tree buffers", r"(clkbuf|clk_)\w*$"),
     ("Clock gate copies", r".*\.u_icg_\w+$"),
 ]
