@@ -612,9 +612,13 @@ module cdfa_tb;
     end
     while (!u_memory.idle())
       @(posedge clk);
-    if (!finished || u_memory.ar_since_mark != 48 * order.size())
+    if (u_memory.ar_since_mark != 48 * order.size())
       fail($sformatf("%0d LOADs written back to back read %0d bursts, expected %0d (STATUS 0x%08h)", order.size(),
                      u_memory.ar_since_mark, 48 * order.size(), status));
+    else if (!finished)
+      fail($sformatf({"%0d LOADs written back to back read their %0d bursts, but in 2000 reads STATUS never ",
+                      "showed bits 5:4 clear with loaded bits 0x%1h set (last STATUS 0x%08h)"},
+                     order.size(), u_memory.ar_since_mark, sets, status));
     else
       check_load_bursts(order, "written back to back");
     if (reloaded_set >= 0 && !seen_cleared)
