@@ -24,7 +24,8 @@ route: $(BUILD)/route/$(TOP).odb
 $(BUILD)/route/$(TOP).odb: $(BUILD)/cts/$(TOP).odb flow/route.tcl $(SDC_FILES)
 	$(LAYOUT_ENV) $(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1
 
-# ECO on the routed database: a buffer for each output port whose net feeds logic inside
+# ECO on the routed database: a buffer for each output port whose net feeds logic inside or that a gate drives,
+# and one beside the pin of each input port whose wire runs far
 eco: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/route/$(TOP).odb flow/eco.tcl $(SDC_FILES)
