@@ -31,5 +31,5 @@ share, GDS layers, scan chains, port clocks (no miss), the four-state bench (12 
 the reset check (``XCHECK PASS``), both equivalence proofs of the final netlist
 (``EQUIVALENT``), the scan-shift simulation of all 16 chains and the six hand-off SDCs each read alone. The views' model
 check failed as on sign-off 8's build, with 12 faults at ``scan_in[13]``, ``scan_in[4]``
-and ``axi_rdata[3]``, so ``make release`` ended with exit status 2 at 19:50 UTC, 4 hours 35 minutes after it started (run record
+and ``axi_rdata[3]``, so ``make release`` ended with exit status 2 at 19:50 UTC, 2 hours 35 minutes after it started (run record
 Route 6).
