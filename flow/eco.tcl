@@ -94,7 +94,7 @@ global_route -end_incremental
 # beside the pin. The block's timing model loads such a port with the wire's whole capacitance at the pin, which
 # overstates the outside driver's delay against the routed wire (8.1 ps at scan_in[13], 150 um of wire, on
 # layout l7). With the buffer the outside driver sees one short wire, and the long one lies inside the model.
-# On l7 the inputs with 60 to 70 um of wire differed by at most 1.5 ps, and a buffer at axi_rvalid (65 um) took
+# On l7 the inputs with 60 to 70 um of wire differed by at most 1.7 ps, and a buffer at axi_rvalid (65 um) took
 # its setup at SS from at least 7.2 ps to 5.5 ps in sign-off, so the bound is 70 um.
 set far_input_um 70
 set dbu [$block getDefUnits]
