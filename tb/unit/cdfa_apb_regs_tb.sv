@@ -143,7 +143,9 @@ module cdfa_apb_regs_tb;
   // Context store stand-in: takes a load after load_delay cycles and shows a waiting
   // command as held from its second cycle. With align_start set it takes the waiting
   // command align_offset cycles after the next request reaches the core instead, where -1
-  // is the cycle before, seen at the first stage of the core's synchronizer.
+  // is the cycle before, seen at the first stage of the core's synchronizer. It takes
+  // nothing while rst is high, so a command that a core reset fails to drop is loaded
+  // after the reset and shows.
   bit   align_start = 1'b0;
   int   align_offset = 0;
   int   since_arrival = 0;
@@ -154,7 +156,7 @@ module cdfa_apb_regs_tb;
   assign arrival_now = dut.load_req_c & ~dut.load_ack_c & ~dut.idle_c;
   assign arrival_next = dut.u_load_req_sync.stage1 & ~dut.load_req_c & ~dut.load_ack_c & ~dut.idle_c;
   assign align_fire = align_offset < 0 ? arrival_next : align_offset == 0 ? arrival_now : since_arrival == align_offset;
-  assign load_ready = load_valid & (align_start ? align_fire : ready_count >= load_delay);
+  assign load_ready = load_valid & ~rst & (align_start ? align_fire : ready_count >= load_delay);
 
   always @(posedge clk) begin
     if (arrival_now && load_valid) begin
@@ -239,7 +241,8 @@ module cdfa_apb_regs_tb;
 
   // Wait states of every access, counted at the pins in the middle of each pclk cycle,
   // because the driver's assignments act at once. A LOAD that finds the core in reset and
-  // a configuration write that meets no image transfer have the short limits.
+  // a configuration write that meets no image transfer have the short limits. With a clk
+  // period above 2 ns, where the table does not apply, only the floor is held.
   int      monitor_waits = 0;
   int      monitor_cycle = 0;
   bit      monitor_open = 1'b0;
@@ -262,6 +265,9 @@ module cdfa_apb_regs_tb;
   endfunction
 
   function automatic int access_limit(input int kind, input bit in_reset, input bit image_busy);
+    if (clk_half > 1.0) begin
+      return HOLD_FOREVER;
+    end
     case (kind)
       0: return READ_WAITS;
       2: return image_busy ? CONFIG_TRANSFER_WAITS : CONFIG_WAITS;
@@ -306,7 +312,7 @@ module cdfa_apb_regs_tb;
                                 monitor_limit));
         end
       end else begin
-        if (monitor_waits > longest_wait[kind]) begin
+        if (monitor_waits > longest_wait[kind] && clk_half <= 1.0) begin
           longest_wait[kind] = monitor_waits;
         end
         check(monitor_waits >= LEAST_WAITS,
@@ -331,6 +337,16 @@ module cdfa_apb_regs_tb;
     if (outputs_checked && $isunknown({apb_pready, apb_pslverr, apb_irq, apb_prdata, cfg_valid, load_valid, load_set})) begin
       fail("control output unknown after reset");
     end
+  end
+
+  // no command at load_valid once the core has seen its reset, judged as each reset ends
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      check(load_valid === 1'b0, $sformatf("load_valid %b (set %0d) at the end of a core reset", load_valid, load_set));
+    end
+    reset_seen <= rst;
   end
 
   // the first image that the core takes after a core reset, and when cfg_valid rose
@@ -989,9 +1005,194 @@ module cdfa_apb_regs_tb;
     end_case();
   endtask
 
+  // registers that keep what is written, with the bits that a write can change
+  logic [31:0] register_model [logic [11:0]];
+  logic [11:0] modelled [$];
+
+  function automatic logic [31:0] writable_bits(input logic [11:0] address);
+    if (address == 12'h024) return 32'h0000_000F;
+    if (address[11:4] == 8'h03) return 32'hFFFF_FE00;
+    if (address[11:6] == 6'h01) return 32'h1F1F_F3FF;
+    return 32'h0;
+  endfunction
+
+  // one access of a chain, started at once, judged against the model and then applied to it
+  // where the model holds its address
+  task automatic chained_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, input string what);
+    logic [31:0] rdata;
+    logic        error;
+    logic [31:0] mask;
+    apb_transfer(write, address, data, strobe, rdata, error);
+    check(error === 1'b0, $sformatf("%s: %s of %03x completed with pslverr", what, write ? "write" : "read", address));
+    if (!write && register_model.exists(address)) begin
+      check(rdata === register_model[address],
+            $sformatf("%s: read %03x = %08x, expected %08x", what, address, rdata, register_model[address]));
+    end else if (register_model.exists(address)) begin
+      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      if (address == 12'h024) begin
+        mask = strobe[0] ? 32'hFFFF_FFFF : 32'h0;
+      end
+      mask &= writable_bits(address);
+      register_model[address] = (register_model[address] & ~mask) | (data & mask);
+    end
+  endtask
+
+  // j: accesses back to back, each setup phase in the cycle after the previous access
+  // ended. Every kind of access is followed at once by reads of PARAMS, ID and
+  // IRQ_ENABLE, then random chains of reads and writes run over ID, PARAMS, IRQ_ENABLE,
+  // SET_BASE, MAP and unmapped addresses. Each access must complete after at least two
+  // wait states, without an error and with its own data.
+  task automatic case_j();
+    logic [11:0] first_address [13] = '{12'h000, 12'h014, 12'h0FC, 12'h024, 12'h000, 12'h0FC, 12'h01C, 12'h020,
+                                        12'h064, 12'h03C, 12'h010, 12'h010, 12'h004};
+    bit          first_write [13] = '{0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0};
+    logic [3:0]  first_strobe [13] = '{4'h0, 4'h0, 4'h0, 4'hF, 4'hF, 4'hF, 4'hF, 4'hF, 4'hF, 4'hF, 4'hE, 4'hF, 4'h0};
+    logic [31:0] first_data;
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          mark;
+    int          chain_length;
+    begin_case("j");
+    load_delay = 0;
+    modelled = '{12'h000, 12'h004, 12'h024, 12'h0FC, 12'h00C, 12'h0B0};
+    for (int k = 0; k < 4; k++) begin
+      modelled.push_back(12'h030 + 12'(4 * k));
+    end
+    for (int t = 0; t < 16; t++) begin
+      modelled.push_back(12'h040 + 12'(4 * t));
+    end
+    foreach (modelled[i]) begin
+      read_value(modelled[i], data);
+      register_model[modelled[i]] = data;
+    end
+    check(register_model[12'h000] == 32'h4344_4641 && register_model[12'h004] == 32'd32,
+          "ID or PARAMS wrong before the chains");
+
+    // every kind of access, then three reads at once
+    foreach (first_address[i]) begin
+      first_data = 32'h0000_0001 + 32'(i);
+      if (first_address[i] == 12'h020 || first_address[i] == 12'h01C) begin
+        first_data = 32'h0;
+      end
+      mark = loaded_sets.size();
+      wait_store_idle();
+      @(posedge pclk);
+      #1;
+      chained_access(first_write[i], first_address[i], first_data, first_strobe[i], $sformatf("kind %0d", i));
+      chained_access(1'b0, 12'h004, '0, 4'h0, $sformatf("kind %0d, first read after", i));
+      chained_access(1'b0, 12'h000, '0, 4'h0, $sformatf("kind %0d, second read after", i));
+      chained_access(1'b0, 12'h024, '0, 4'h0, $sformatf("kind %0d, third read after", i));
+      wait_store_idle();
+      check(loaded_sets.size() - mark == (first_address[i] == 12'h010 && first_strobe[i][0] ? 1 : 0),
+            $sformatf("kind %0d: %0d loads", i, loaded_sets.size() - mark));
+    end
+
+    // random chains
+    for (int chain = 0; chain < 60; chain++) begin
+      chain_length = 2 + $urandom_range(10);
+      @(posedge pclk);
+      #1;
+      for (int step = 0; step < chain_length; step++) begin
+        address = modelled[$urandom_range(modelled.size() - 1)];
+        write = $urandom_range(1);
+        data = $urandom;
+        strobe = write ? 4'($urandom_range(15)) : 4'h0;
+        chained_access(write, address, data, strobe, $sformatf("chain %0d step %0d", chain, step));
+      end
+      wait_pclk($urandom_range(3));
+    end
+    foreach (modelled[i]) begin
+      read_check(modelled[i], register_model[modelled[i]], "after the chains");
+    end
+    end_case();
+  endtask
+
+  // k: back-to-back LOAD pairs at clk periods of 3 to 20 ns. In the first pair of each round
+  // the first command is held, so the second write is rejected. In the second the first
+  // write is rejected behind a held command that the store takes as soon as that write
+  // ends, so the second is taken, and in the third both are taken with the store free.
+  // A request raised before the APB side has seen the previous acknowledge fall would get
+  // the previous command's answer, which shows only with clk slower than pclk. The
+  // wait-state table holds only up to 2 ns, so here only the floor of two wait states
+  // applies, and these accesses stay out of the longest waits printed at the end.
+  task automatic case_k();
+    realtime     periods [5] = '{3.0, 7.0, 10.0, 13.0, 20.0};
+    logic [31:0] unused;
+    logic        first_error;
+    logic        second_error;
+    int          mark;
+    int          lead;
+    string       where;
+    begin_case("k");
+    foreach (periods[p]) begin
+      clk_half = periods[p] / 2.0;
+      wait_pclk(4);
+      for (int round = 0; round < 12; round++) begin
+        lead = round < 8 ? round : $urandom_range(7);
+        where = $sformatf("clk %.1f ns, lead %0d", periods[p], lead);
+
+        // first held, second rejected
+        load_delay = HOLD_FOREVER;
+        mark = loaded_sets.size();
+        repeat (lead) @(posedge clk);
+        @(posedge pclk);
+        #1;
+        apb_transfer(1'b1, 12'h010, 32'h1, 4'hF, unused, first_error);
+        apb_transfer(1'b1, 12'h010, 32'h2, 4'hF, unused, second_error);
+        check(!first_error, $sformatf("%s: LOAD with the slot free got pslverr", where));
+        check(second_error, $sformatf("%s: LOAD behind a held command completed without pslverr", where));
+        load_delay = 0;
+        wait_store_idle();
+        check(loaded_sets.size() == mark + 1 && loads_of(mark, 1) == 1,
+              $sformatf("%s: held pair gave loads of sets %p", where, loaded_sets[mark:$]));
+
+        // rejected behind a held command, then taken
+        load_delay = HOLD_FOREVER;
+        mark = loaded_sets.size();
+        write_ok(12'h010, 32'h1);
+        wait_held(1'b1, $sformatf("%s: waiting command", where));
+        repeat (lead) @(posedge clk);
+        @(posedge pclk);
+        #1;
+        apb_transfer(1'b1, 12'h010, 32'h2, 4'hF, unused, first_error);
+        load_delay = 0;
+        apb_transfer(1'b1, 12'h010, 32'h3, 4'hF, unused, second_error);
+        wait_store_idle();
+        check(first_error, $sformatf("%s: LOAD behind a held command completed without pslverr", where));
+        check(!second_error, $sformatf("%s: LOAD after the held command left got pslverr", where));
+        check(loaded_sets.size() == mark + 2 && loaded_sets[mark] == 1 && loaded_sets[mark + 1] == 3,
+              $sformatf("%s: rejected then taken pair gave loads of sets %p", where, loaded_sets[mark:$]));
+
+        // both taken
+        mark = loaded_sets.size();
+        repeat (lead) @(posedge clk);
+        @(posedge pclk);
+        #1;
+        apb_transfer(1'b1, 12'h010, 32'h2, 4'hF, unused, first_error);
+        apb_transfer(1'b1, 12'h010, 32'h0, 4'hF, unused, second_error);
+        wait_store_idle();
+        check(!first_error && !second_error,
+              $sformatf("%s: LOAD pair with the store free got pslverr %0d and %0d", where, first_error, second_error));
+        check(loaded_sets.size() == mark + 2 && loaded_sets[mark] == 2 && loaded_sets[mark + 1] == 0,
+              $sformatf("%s: free pair gave loads of sets %p", where, loaded_sets[mark:$]));
+      end
+    end
+    clk_half = 0.476;
+    wait_pclk(4);
+    end_case();
+  endtask
+
   int          loads_before;
 
+  int seed;
+
   initial begin
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     if ($test$plusargs("wrong_reference")) begin
       wrong_reference = 1'b1;
     end
@@ -1247,6 +1448,8 @@ module cdfa_apb_regs_tb;
     case_g();
     case_h();
     case_i();
+    case_j();
+    case_k();
     $display("%0d accesses measured, %0d cut by a reset, longest wait states: read %0d, write %0d, SET_BASE or MAP %0d, LOAD %0d",
              accesses_measured, accesses_aborted, longest_wait[0], longest_wait[1], longest_wait[2], longest_wait[3]);
 
