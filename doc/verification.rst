@@ -412,8 +412,12 @@ write of 0x0010_81FF to ``SET_BASE[2]`` must read back as 0x0010_8000 and reach 
 core's image as that value. Cases a to e are those of the design review (LOAD answer),
 and the context store's unit testbench holds the sixth. Cases g and h hold the image
 after both resets and the status copies during a core reset, and case i the image when
-``presetn`` falls just after a core reset. Each case prints its count of passed and
-failed checks, and the table gives the count of a passing run.
+``presetn`` falls just after a core reset. Case j runs accesses back to back and case k
+pairs of ``LOAD`` writes at several ``clk`` periods. The stand-in for the context store
+takes no command while ``rst`` is high, and at the end of every core reset
+``load_valid`` must be low. The testbench takes ``+seed=N`` (``APB_REGS_SEED``) for the
+random parts of cases j and k. Each case prints its count of passed and failed checks,
+and the table gives the count of a passing run with the default seed.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +437,9 @@ failed checks, and the table gives the count of a passing run.
      - Over 11 phases of a core reset against ``pclk``: a ``LOAD`` during the reset
        (``apb_pslverr``), in the first ``pclk`` cycle after ``rst_n`` rises, and after
        ``STATUS`` shows the reset over (taken and loaded once). The waiting command is
-       dropped by the reset.
-     - 264
+       dropped by the reset, and a command kept through the reset is loaded after it and
+       fails the checks.
+     - 275
    * - c
      - ``presetn`` asserted in each of ``pclk`` cycles 1 to 8 of a rejected write. The
        waiting command is kept and loads once, and the cut write never loads.
@@ -457,13 +462,13 @@ failed checks, and the table gives the count of a passing run.
      - Both resets for 6 ``pclk`` cycles, ``rst_n`` released first and ``presetn`` 1
        to 8 ``pclk`` cycles later, with no access after. The core's image, all zero,
        must be valid within 40 ``pclk`` cycles of ``presetn``.
-     - 8
+     - 16
    * - h
      - The core's loaded bits change from 0101 to 0111, and a core reset of 16 ``pclk``
        cycles starts 0 to 60 ``clk`` cycles later. ``STATUS`` (0x045 or 0x047),
        ``DECISION`` and ``TOTAL_LO[0]``, read one after the other from the reset's first
        ``pclk`` edge, keep their last values.
-     - 854
+     - 915
    * - i
      - A core reset of its minimum length, then ``presetn`` falling 0 to 40 ns after
        ``rst_n`` rises, in steps of 0.5 ns, and held for its minimum length, with no
@@ -472,7 +477,21 @@ failed checks, and the table gives the count of a passing run.
        core must hold an image, either the written one or the all-zero APB copy, and the
        written one if it held an image when ``presetn`` fell. No later image may replace
        it, and each period must give both outcomes.
-     - 1,947
+     - 2,190
+   * - j
+     - Accesses back to back. Every kind of access is followed at once by reads of
+       ``PARAMS``, ``ID`` and ``IRQ_ENABLE``, then 60 random chains of 2 to 12 reads and
+       writes run over ``ID``, ``PARAMS``, ``IRQ_ENABLE``, ``SET_BASE``, ``MAP`` and
+       unmapped addresses. Each access takes at least two wait states, completes without
+       error and returns its own data.
+     - 1,706 (varies with the seed)
+   * - k
+     - Pairs of ``LOAD`` writes back to back at ``clk`` periods of 3, 7, 10, 13 and 20 ns.
+       In each of 12 rounds one pair has its first command held, one has its first
+       rejected behind a held command that leaves as that write ends, and one has the
+       store free. Rejected commands never load and taken ones load once, in order. Only
+       the floor of two wait states applies.
+     - 1,440
 
 Case i aims at the ``pclk`` cycle in which the APB side starts the image that a core
 reset leaves owed. If ``prst`` rises on the edge that starts it, the core's copies of
@@ -661,13 +680,25 @@ Known gaps
   11 phases of case b, so the refusal that the specification allows there was never
   seen. Which answer a ``LOAD`` with ``apb_pstrb[0]`` clear gets during a core reset is
   not specified and not checked.
-- Two faults planted in scratch copies of the register block pass the register unit
-  testbench: ``pending`` without its ``answered`` term, and the APB side raising a load
-  request before its copy of the acknowledge has fallen. Whether either can change what
-  the ports show at other spacings of the accesses was not settled.
-- A core reset that keeps the waiting command passes case b, because ``load_set`` resets
-  to 0 and the kept command looks like the next ``LOAD`` of set 0. The older reset loop of
-  the same testbench catches it.
+- A load request raised before the APB side has seen the previous acknowledge fall
+  shows at the ports only when ``clk`` is slower than ``pclk``, so case k catches that
+  fault at 13 and 20 ns, periods that the specification does not name. After a request
+  falls at a ``pclk`` edge, the next ``LOAD`` write reaches the pin registers three
+  cycles later at the earliest. The core's acknowledge falls at the third ``clk`` edge
+  after the request, and the APB copy two ``pclk`` edges after that. With 3 Tc below
+  2 Tp (6.7 ns) the copy has fallen before a new write can be seen, so the fault changes
+  nothing, and while either reset is active the request is held low anyway. Between
+  6.7 ns and the ``pclk`` period the request only rises one cycle early, which the
+  wait-state table does not cover. This rests on reasoning and on a simulation sweep of
+  a scratch copy with the fault (``clk`` from 0.952 to 9.9 ns in 0.05 ns steps, 40
+  phases each), in which the fault's condition first arose at 6.75 ns. It was not
+  proved formally.
+- Case j does not check on its own the ``apb_pready`` pulse with ``psel`` low or the
+  lost write-one-to-clear event that a fault in the access decode gives. It catches that
+  fault through the data and wait states of the accesses that follow.
+- The stand-in for the context store takes no command during a core reset, where the
+  real context store can raise ``load_ready`` while ``rst`` is high. With the register
+  block as it is no command waits at that moment, so nothing follows from it.
 - In the ``refresh`` run the held load of frame 0's refresh target starts only after
   frame 1's decision has been read and its replay released. Whether the design must
   behave so was not traced.
@@ -691,8 +722,10 @@ Known gaps
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off command's draw survive the bench runs, two of them
-control mutants. None has a test in ``cdfa_tb`` that catches it, for the reasons below.
+In the sign-off command's default draw of sign-off 8 and release 5, two control mutants
+survive the top-level runs, 94 and 109. A third, 11, survived the draw of an earlier RTL
+(commit ``e72c80f``) and is kept below with its test. None of the three has a test in
+``cdfa_tb`` that catches it, for the reasons below.
 
 .. list-table::
    :header-rows: 1
