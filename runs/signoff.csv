@@ -8,21 +8,21 @@ cdfa,bench_stall_token_rate,0.109
 cdfa,bench_sweep_cycles,6144
 cdfa,bench_sweep_latency,3
 cdfa,bench_token_rate,2
-cdfa,cell_area_um2,21233.7
+cdfa,cell_area_um2,21235.6
 cdfa,core_area_um2,144174
 cdfa,die_area_um2,147493
 cdfa,die_aspect_ratio,1.24263
 cdfa,excepted_endpoints,2968
 cdfa,exceptions,7
-cdfa,hold_slack_ns,0.002722
+cdfa,hold_slack_ns,0.00272
 cdfa,max_delays_ns,10.952
 cdfa,period_ns,0.952
-cdfa,power_mw,349.58
-cdfa,setup_slack_ns,0.007248
+cdfa,power_mw,349.581
+cdfa,setup_slack_ns,0.00718
 cdfa,sweep_slice_cycles,49152
 cdfa,synth_cells,111889
 cdfa,timed_endpoints,111552
-cdfa,wire_length_um,2.57422e+06
+cdfa,wire_length_um,2.57425e+06
 cdfa_eco,bench_cycles,63045
 cdfa_eco,bench_decision_cycles,8
 cdfa_eco,bench_lane_rate,1
