@@ -7,13 +7,17 @@ at M7 feed points, and is timed in two modes: func at 1.05 GHz and shift for sca
 ports and registers are specified in the interface document, and the floorplan,
 clocking and resets in the specification.
 
-These notes describe release 1.4, which is layout l7: the RTL as it stands in
+These notes describe release 1.5, which is layout l8: the RTL as it stands in
 ``rtl/``, taken through the whole flow from synthesis to GDS by ``make final gds
 power_sources`` at four threads, with the ECO stage that gives every output port used
-inside the block a buffer of its own. The outline is the one fixed at RTL freeze, and
-the pins and the supply feed points stand where they stood in release 1.3. At the
-ports, release 1.4 differs from release 1.3 in the four points that the interface
-document lists. Every figure below was measured on layout l7.
+inside the block a buffer of its own, and each input port whose wire runs more than
+70 um into the block a buffer beside its pin. Layout l8 repeats layout l7 of release
+1.4 up to the routed database, byte for byte, and differs from it only in the 18 input
+buffers of the ECO stage. The outline is the one fixed at RTL freeze, and the pins and
+the supply feed points stand where they stood in release 1.3. At the ports, releases
+1.5 and 1.4 differ from release 1.3 in the four points that the interface document
+lists. The figures below were measured on layout l8, except where a passage names
+layout l7.
 
 Outline and keep-out
 --------------------
@@ -122,7 +126,7 @@ check gives a clock-pin slew of at most 38.1 ps at the port registers at SS.
 
 Cell and net delays carry a derate of 5% early and late, and the macros' arcs 10%.
 Sign-off holds the clock-pin slew of every register to 60 ps at the typical corner.
-That figure was not measured on layout l7 for these notes.
+That figure was not measured on layouts l7 or l8 for these notes.
 
 Port budgets
 ------------
@@ -310,7 +314,7 @@ middle.
 Hand-off views
 --------------
 
-The views of release 1.4 are built by ``make views`` from the final database, under
+The views of release 1.5 are built by ``make views`` from the final database, under
 ``build/cdfa/views``. None of them is committed.
 
 .. list-table::
@@ -365,19 +369,21 @@ the mode's SDC exactly. Its outputs are up to 31.2 ps tighter at SS, 22.9 ps at 
 reference register shares with the launching one, so the worst output hold under the
 hand-off SDC is +2.8 ps at FF (``byt_tdata[11]``).
 
-Every data input drives one buffer at its pin (an inverter for ``axi_rvalid``), and
-every output port whose value is also used inside the block is driven by a buffer of
-its own, so that the port net carries only that buffer and the port. The load outside
-therefore changes no internal path. On layout l7, with the views built at three
-threads, the model and the netlist agree within 1 ps on 1,599 to 1,716 of the ports'
-1,768 setup and hold checks at each corner, but three inputs differ by more than the
-check's 5 ps: ``scan_in[13]`` by up to 8.1 ps, ``scan_in[4]`` by 5.8 ps and
-``axi_rdata[3]`` by 5.9 ps. The model reads their setup tighter and their hold looser
-than the netlist, so ``make views`` fails its model check. ``make model-probe``, with
-these three inputs named, finds the model's first table point equal to the timer's at
-every corner, so the offset lies in the tables' other points or in how the timer reads
-them. Its cause was not traced. These inputs should be timed on the netlist, where
-their hold margin is at least 39.4 ps at every corner.
+Every data input that the block uses drives one cell, a buffer, a hold buffer or, for
+``axi_rvalid``, an inverter, and every output port whose value is also used inside the
+block is driven by a buffer of its own, so that the port net carries only that cell and
+the port. The load outside therefore changes no internal path. A Liberty model gives an
+input one pin capacitance, and a timer at the chip drives that capacitance as if it sat
+at the pin, where the netlist's wire spreads it along its length. On layout l7, where
+timing repair had taken away the pin buffers of some inputs, ``scan_in[13]`` drove
+150 um of wire (17.2 fF), and the model read its setup 8.1 ps tighter and its hold
+7.3 ps looser than the netlist under the SDC's ``BUFx4_ASAP7_75t_L`` driver; 12 checks
+at ``scan_in[13]``, ``scan_in[4]`` and ``axi_rdata[3]`` were over the model check's 5 ps.
+The ECO stage of layout l8 therefore puts a buffer two microns inside the pin of each
+input whose wire runs over 70 um (18 ports), so that no input port carries more than
+67 um of wire. On layout l8 the model and the netlist agree within 1.7 ps at every port
+and corner (largest at ``scan_out[15]`` and ``rpl_tdata[25]``), and ``make views``
+passes its model check (run record Route 7).
 
 Seven-layer technology
 ----------------------
@@ -411,8 +417,6 @@ Open and estimated items
 
 - The input setup of ``axi_wready`` at SS is -0.1 ps in the port timing of ``make
   views`` (Port budgets).
-- ``make views`` fails its model check at three inputs, by up to 8.1 ps against 5 ps
-  (Hand-off views).
 - The hand-off SDCs' output delays are up to 31.2 ps tighter at SS than the mode's SDC.
   They are safe to use, and the difference is the chip's to recover by timing the block
   flat.
