@@ -42,3 +42,5 @@ route-6-l7a,0.000,0.0,0.005,955,0,88975
 route-6-l7,0.000,0.0,0.006,1542,0,89147
 signoff-8,0.007,0.0,0.003,1542,0,89170
 release-5,0.007,0.0,0.003,1542,0,89170
+route-7-l8,0.000,0.0,0.006,1542,0,89172
+signoff-9,0.007,0.0,0.003,1542,0,89172
