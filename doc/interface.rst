@@ -3,7 +3,7 @@ Narcissus-CDFA interface
 
 This document gives what is seen at the ports and registers of ``cdfa``. The formats
 of tokens, headers and context rows, and the coding rules, are those of the
-specification. It describes release 1.4.
+specification. It describes releases 1.5 and 1.4, which have the same ports and registers.
 
 Release 1.3 differs in four points. ``SET_BASE`` keeps bits 31:5, so a base that is
 not 512-byte aligned gives bursts that cross a 4 KB boundary. ``DECISION`` bits 5:4 show

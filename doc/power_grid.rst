@@ -6,9 +6,9 @@ or M9. Followpin rails on M1 and M2 feed the rows, M5 straps run over the logic 
 over every macro, and a mesh of M6 and M7 straps spreads the current from the M7 feed
 points. The grid is built by ``flow/grid.tcl`` with the strap sizes that
 ``scripts/floorplan.py`` plans. The figures below are counted in the routed database
-of route 3 (``build/cdfa/final/cdfa.def`` of that build), whose grid layout l7 of
-release 1.4 repeats from the same floorplan, and the drop and power come from sign-off
-8 on l7.
+of route 3 (``build/cdfa/final/cdfa.def`` of that build), whose grid layout l8 of
+release 1.5 repeats from the same floorplan, and the drop and power come from sign-off
+9 on l8.
 
 Grid by layer
 -------------
@@ -138,7 +138,7 @@ because most of the power is that of the macros, whose abstracts carry no power.
      - 0.44%, 3.1 mV
 
 The drop rests on 349.6 mW, the power of the bench's workload at the typical corner
-(estimate, sign-off 8). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
+(estimate, sign-off 9). The split below is sign-off 4's 349.3 mW on route 3. Of this, 310.3 mW is the 48 macros at 6.47 mW each, which is the 3.5 mW
 per macro that the specification sets as an estimate added to about 2.97 mW of clock
 and leakage power in the macro's typical-only Liberty view. Counting both is
 pessimistic and was kept on purpose (design review, finding 14). The remaining 39.0 mW
