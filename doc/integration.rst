@@ -214,8 +214,14 @@ database, the same extraction as the hand-off SPEF.
 
 The input setup of ``axi_wready`` at SS misses by 0.1 ps in this timing of the filled
 database, and it is the block's worst setup path there. The ECO stage's own report, on
-the database before fill, gives +3.8 ps on the same path, and sign-off times the layout
-with its own extraction. A chip that times the block with the hand-off views therefore
+the database before fill, gives +3.8 ps on the same path, and sign-off gives +7.2 ps.
+Sign-off extracts and times the layout with OpenROAD, where the views use the layout
+tool's extraction and timer, and the two differ in both steps on this path. With
+sign-off's SPEF read into the layout tool's timer, the capture register's clock arrives
+7.4 ps later than with the views' SPEF and the reference register's 10.6 ps later, and
+the path reads -1.2 ps. Of the remaining 8.4 ps, 8.2 ps lie in the stage of the
+``AO33x2`` gate that a buffer with 24 loads drives (65.8 ps in the layout tool's timer,
+57.6 ps in sign-off's). A chip that times the block with the hand-off views therefore
 finds that input 0.1 ps short of its 520 ps budget at SS.
 
 Every input port has at least 10.9 ps of hold margin beyond the 10 ps uncertainty at

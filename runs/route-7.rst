@@ -103,6 +103,44 @@ wire. The design area is 89,172 um2 (l7 89,170).
 
 ``make views`` on l8 passed its checks. Its port timing with the layout tool's
 extraction is that of l7 to 0.1 ps: input setup -0.1 ps at SS (``axi_wready``), output
-hold +7.2 ps at FF. The project's own checks passed on the build of the 60 um bound
+hold +7.2 ps at FF.
+
+Sign-off 9 reads the same ``axi_wready`` path at +7.18 ps. Sign-off extracts and times
+with OpenROAD, the views with the layout tool. The path was reported by
+``report_checks -format full_clock_expanded`` in a session of the layout tool on the final
+database at SS, once with an extraction made as the views make theirs and once with
+sign-off 9's SPEF, under the mode's SDC (a scratch script, not kept in the tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Views' SPEF, layout tool's timer
+     - Sign-off's SPEF, layout tool's timer
+     - Sign-off (its SPEF and timer)
+   * - Reference register's clock arrival
+     - 467.4 ps
+     - 478.0 ps
+     - 478.0 ps
+   * - Data arrival at the skid register
+     - 1321.4 ps
+     - 1329.6 ps
+     - 1321.1 ps
+   * - Stage of ``_163176_`` (``AO33x2``, after a buffer with 24 loads)
+     - 66.6 ps
+     - 65.8 ps
+     - 57.6 ps
+   * - Capture register's clock arrival
+     - 1368.8 ps
+     - 1376.2 ps
+     - 1376.1 ps
+   * - Slack
+     - -0.13 ps
+     - -1.22 ps
+     - +7.18 ps
+
+The clock arrivals follow the extraction, and most of the rest is one stage's delay in
+the two timers. Which of the two timers is closer to the cells' behaviour was not
+judged. The project's own checks passed on the build of the 60 um bound
 (``make -k check check-vt check-grid check-gds check-chains check-clocks xcheck
 equiv-final scan_sim THREADS=4``); on l8 they ran in sign-off 9.
