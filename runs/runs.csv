@@ -44,3 +44,4 @@ signoff-8,0.007,0.0,0.003,1542,0,89170
 release-5,0.007,0.0,0.003,1542,0,89170
 route-7-l8,0.000,0.0,0.006,1542,0,89172
 signoff-9,0.007,0.0,0.003,1542,0,89172
+release-6,0.007,0.0,0.003,1542,0,89172

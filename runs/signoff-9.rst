@@ -86,5 +86,5 @@ four-state bench (12 of 12), both equivalence proofs of the final netlist
 after it started, where sign-off 8 and release 5 on layout l7 had ended with status 2
 on the views check.
 
-No release run under the release bars (``make release`` from a clean checkout) was made
-on l8, so the record has not yet been compared by such a run.
+The release run that followed compared its figures with this record, 26 of 26 (run
+record Release 6).
